@@ -189,13 +189,14 @@ For each row r (0 to 3: x, y, z, w) with center (cx, cy, cz) and extents
 2. Half-extent. h = +0, then for j = 0, 1, 2,
    h = RU(h + RU(\|m[r][j]\| * \|extent_j\|)).
 3. Guard for the center's rounding. E is the largest biased exponent among
-   m[r][3] and the six rounded values of step 1. The guard g is 0 when E is 0,
-   else the larger of 3 * 2^(E - 150) and 2^-126. Then H = RU(h + g).
+   m[r][3] and the six rounded values of step 1. The guard g is the larger of
+   3 * 2^(E - 150) and 2^-123. Then H = RU(h + g).
 4. Bounds. lo_r = RD(c - H) and hi_r = RU(c + H).
 
-The three rounded products and three rounded sums of step 1 each differ from
-the exact values by at most half an ulp of the largest of them, so g covers
-the whole rounding of the center (see the specification for the bound).
+Each of the six roundings of step 1 is off by at most half an ulp of the
+largest value of the row, or by less than 2^-126 where a result is flushed to
+zero, so g covers the whole rounding of the center (the specification gives
+the bound).
 
 The chunk is of the all class when any of the eight bounds is a NaN or an
 infinity, or when lo_3 is not greater than both 0 and the near-plane distance
