@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed before any design work by three independent reads of
+the requirements and the plan alone, each looking for one kind of failure:
+ordinary operation, limits, errors and mode changes, and the budgets. A second
+read of the plan later added the cases R2-1 to R2-6. Each finding below has a
+failing case, the fix that the specification now carries, and the test or run
+that covers it. Bench runs are named as in :doc:`testbench`.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A matrix packet right behind chunk N changes the coefficients while N
+       is still in the lanes, and a map packet lands before N reaches the
+       ownership test, so N and up to 16 older chunks are routed with the new
+       configuration.
+     - high
+     - Two matrix banks with a bank tag per chunk. A map packet waits until
+       every older chunk has passed the ownership test.
+     - Bench run ``directed``: a 16-chunk backlog, then a chunk followed at
+       once by a matrix packet and a map packet, masks compared with the model.
+   * - DR-2
+     - The box was divided by the center's w alone, with no w extent. A box at
+       z = -10 with extents (2, 0, 5) gives +-0.2 in NDC where its corners
+       reach +-0.4. A box spanning w = 0.5 to 7.5 escaped the near-plane test.
+     - high
+     - w half-extent from the absolute w row (24 multiply-adds). Each edge is
+       divided by the w bound that moves it outward. Near-plane test on the
+       minimum w. One-pixel guard band. NaN or infinity goes to all dies.
+     - The model's property check (``model/check_cover.py``) over a random
+       sweep with boxes spanning w = 0, and both boxes in the ``directed`` run.
+   * - DR-3
+     - With merge, walks and the next merge in series, a chunk with 4 walked
+       rows takes 10 cycles, over the 9 of the goal.
+     - high
+     - A walk engine per die, 2 cycles per walked row, the master port shared
+       by merges and walk reads. A later merge waits only at or ahead of an
+       earlier walk.
+     - Bench run ``workload`` (chunk_cycles); the pipeline model checks the
+       merge rule.
+   * - DR-4
+     - The state macros are never initialized, so the first partial-row write
+       merges X into the row and dies receive words the API never wrote.
+     - high
+     - Zeros written into all 256 rows of the five state macros after core
+       reset, cmd_ready low until done. Dies reset their state to zeros with
+       the router.
+     - Bench run ``directed``: a one-word state write in the first cycle that
+       cmd_ready is high, and the local delta carries one word. The four-state
+       simulation checks that no control output is X after reset.
+   * - DR-5
+     - The ingress SRAM was read by the parser as well as for draw flits, which
+       takes 8 to 11 port cycles per chunk.
+     - medium
+     - Parse at the write side. Bounds go straight to the transform, and
+       state and draw flits are written once and read once. A draw flit is
+       written into every destination queue in the same cycle.
+     - Bench run ``workload``; a burst of four-die chunks in ``random``.
+   * - DR-6
+     - A core reset alone resets the core write pointer while the d2d side
+       keeps reading stale entries, and the credit difference jumps.
+     - high
+     - Both sides of every crossing see either reset through synchronizers.
+       d2d_link_up drops, and the adapter announces its credits after it
+       rises.
+     - Bench run ``core_reset``: core_rst_n alone at each FIFO occupancy 0 to
+       8, with assertions that no flit from before the reset is sent and that
+       credits never exceed the adapter's buffer.
+   * - DR-7
+     - A d2d reset in mid-chunk discards flits already walked into the shadow,
+       the remote die never retires the chunk, and the window stops every port.
+     - high
+     - Link reset policy of :doc:`interface`: remote window bits cleared,
+       remote queues emptied, remote shadows invalid so the full state
+       precedes the next chunk, and the adapter discards partial chunks.
+     - Bench run ``d2d_reset`` with d2d_rst_n in each cycle of one chunk's
+       transfer; the link message model.
+   * - DR-8
+     - A clock that stops during reset and restarts two edges before the pin
+       rises leaves a synchronous reset unseen.
+     - medium
+     - Handshake outputs forced low by their reset pin. Both clocks must run
+       for 8 edges each during a reset.
+     - Bench run ``clock_stop``.
+   * - DR-9
+     - Three upright 64x256 macros need 140 um in an east column 117 um tall,
+       and the walk channels under the master were 12.6 um wide.
+     - high
+     - The five 256x128 in one row along the north edge with three channels,
+       the 64x256 macros along the south edge, logic in the middle.
+     - The floorplan script's fit check, the CI floorplan check and the
+       congestion at the first global placement.
+   * - DR-10
+     - The FIFO words had no crossing bound, so they were timed at the 0.2 ns
+       edge relation between the two clocks and synthesis relaxed the clock.
+     - high
+     - Every crossing path gets set_max_delay 0.8 ns -ignore_clock_latency and
+       set_false_path -hold.
+     - report_checks from the FIFO entries after placement; sign-off's early
+       sdc and constrained checks.
+   * - DR-11
+     - A -80 ps offset made of buffer delay is about -60 ps at TT and -48 ps
+       at FF, 20 to 35 ps off a single planned value.
+     - high
+     - The schedule states each group's offset at every corner and holds each
+       corner to its own value within 15 ps.
+     - The schedule script on the first clock tree at all three corners.
+   * - DR-12
+     - The estimate gives about 49,000 cells at 2 lanes and 56,000 at 3, which
+       would make the 9-cycle goal unreachable.
+     - medium
+     - The locked throughput goal follows the chosen LANES.
+     - First synthesis count at the chosen LANES and its neighbours, recorded
+       in ``runs/``.
+   * - R2-1
+     - The one-pixel guard band cannot cover the center's rounding. A row with
+       translation 0.5 and products of 2^24 and -2^24 loses the 0.5, and the
+       box lands 512 pixels off.
+     - high
+     - A guard of three ulps of the row's largest rounded value (at least
+       2^-123) is added to each half-extent, rounding up. The guard band
+       covers only the projection.
+     - The property check's worked cases and the ``directed`` run.
+   * - R2-2
+     - A later chunk's state write overtakes an earlier chunk's walk that has
+       not started, so die 1 draws chunk 2 with chunk 3's state.
+     - high
+     - A walk that has not started, including one for a chunk whose mask is
+       not known, counts as being at row 0.
+     - The pipeline model finds the case with the rule removed; the
+       ``stalls`` run holds a walk at queue space while later chunks write the
+       same row.
+   * - R2-3
+     - After a d2d reset, chunks already queued are sent without the lost
+       state, or, if flushed, never retire and stop the window.
+     - high
+     - Remote queues are emptied completely, with the rest of any chunk being
+       written, every remote mask bit is cleared, and the next chunk for the
+       die carries the full state.
+     - The link message model with the rule removed; bench run
+       ``d2d_reset``.
+   * - R2-4
+     - A token for a chunk drawn before a d2d reset retires a newer chunk
+       after the link comes back.
+     - high
+     - A requirement on the dies: before credits are announced after a link
+       reset, each remote die has finished or discarded every earlier chunk
+       and sends no token for it.
+     - The link message model with the requirement removed; stated in
+       :doc:`integration`.
+   * - R2-5
+     - A core reset alone leaves a complete chunk in the adapter, which later
+       overwrites the cleared die state.
+     - high
+     - A requirement on the adapter: discard every flit whenever d2d_link_up
+       falls, for either reset, and clear die state after that and before
+       credits are announced.
+     - The link message model; stated in :doc:`integration`.
+   * - R2-6
+     - core_rst_n gates cmd_ready directly and can change it inside the front
+       end's setup window, so the front end's flops disagree on a transfer.
+     - medium
+     - A requirement on the neighbours: the front end and the local receiver
+       are reset whenever core_rst_n falls and leave reset no earlier than the
+       router.
+     - Stated in :doc:`integration`; not testable in zero-delay simulation.
+
+Smaller points
+--------------
+
+============================================================  ===================================================
+Point                                                         Where it is handled
+============================================================  ===================================================
+The sequencer must overlap consecutive chunks to reach        ``bounds_xform`` interleaves the rows of
+ceil(24 / LANES) with the lanes' latency.                     consecutive chunks; ``workload`` measures it.
+A walk engine reserves queue space before it reads a row.     ``state_tracker`` reads only with dl_ready high.
+Gray counters can advance by more than one in a core cycle,   ``retire_window`` takes a count per die per cycle.
+so retire logic takes several tokens per die per cycle.
+A local and a remote header can issue in the same cycle, so   The window takes both updates in one cycle.
+the window state takes two updates a cycle.
+A token that no chunk is owed, and a d2d_token or             Dropped, as :doc:`interface` states.
+d2d_credit bit for this die, are dropped.
+In shift mode, paths between the two domains' flops through   ``constraints/shift.sdc``, each with its reason.
+different tree branches are disabled or declared false.
+The clock pin and the clock buffers' threshold voltage are    Decided at the first clock tree.
+chosen at the first tree against the 350 ps limit.
+Routing over the north band on M5 to M7 carries the master's  Judged at the first global route.
+read bus and the delta streams.
+============================================================  ===================================================

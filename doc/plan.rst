@@ -1,0 +1,374 @@
+Wimberley-DRR specification
+===========================
+
+Wimberley-DRR is the draw-command redistribution router of a four-die graphics
+processor. Each die carries one instance. The front end sends it draw calls
+split into chunks, and for each chunk we transform its object-space bounding
+box to a screen box, find the dies that own the supertiles under it, and send
+the chunk to those dies with the state words that each of them has not yet
+received. The block is laid out flat as ``wimberley_drr`` on ASAP7 and runs at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C, 5% OCV).
+
+What can be seen at the ports, the flit formats and the bit-exact arithmetic
+are in :doc:`interface`. This page explains how the block meets them and
+derives its sizes and margins. :doc:`design_review` lists the faults found in
+the plan and how each is covered.
+
+Operation
+---------
+
+A chunk flows from west to east. Take a chunk of four flits (header, bounds,
+one state flit, one draw flit) that covers supertiles owned by dies 0 and 2,
+arriving at die 0.
+
+1. The parser in ``cmd_ingress`` reads the flits as they are accepted. The
+   header goes into the chunk table and gets the next sequence number, the
+   bounds flit goes straight to the transform, and the state and draw flits are
+   written into the ingress SRAM, each once.
+2. ``bounds_xform`` runs the 24 multiply-adds of the chunk on its lanes: 12 for
+   the center and 12 for the half-extents of x, y, z and w.
+3. ``screen_project`` adds the guard term, forms the clip-space bounds,
+   decides the near-plane and NaN cases, divides the x and y bounds by the w
+   bound that moves each edge outward, and snaps the result to supertiles with
+   a one-pixel guard band.
+4. ``owner_test`` ORs the ownership map over the supertile range. Here the
+   mask is queue 0 (local) and queue 2.
+5. ``state_tracker`` merges the state flit into the master copy of the state.
+   When the mask is known it launches a walk for each destination: each walk
+   reads the rows marked dirty for its die, compares them with that die's
+   shadow, and emits the changed words as delta flits.
+6. ``chunk_assembler`` writes a header and the deltas into queues 0 and 2, then
+   reads the draw flit once and writes it into both queues in the same cycle.
+7. ``issue_ctrl`` sends queue 0 to the local port and queue 2 through the
+   clock-crossing FIFO in ``d2d_link`` to the adapter, once die 2 has credit.
+8. Each die returns a token when it has drawn the chunk. ``retire_window``
+   retires the chunk when both tokens are back.
+
+Units
+-----
+
+=================  ==================================================================  ==========
+Unit               Function                                                            Macros
+=================  ==================================================================  ==========
+cmd_ingress        skid buffer, parser, chunk table, sequence numbers, ingress SRAM    1 x 64x256
+config_regs        two matrix banks with near plane, ownership map (16 x 16 x 2 bits)
+bounds_xform       sequencer and LANES pipelined FP32 multiply-add lanes
+screen_project     guard, bounds, all-dies test, reciprocals, edges, supertiles
+owner_test         OR of the map over the supertile range
+state_tracker      master, four shadows, dirty flags, merge, four walk engines         5 x 256x128
+chunk_assembler    headers, deltas and draw flits into the four queues
+out_queue (4)      one 64-flit queue per die                                           4 x 64x256
+issue_ctrl         local port, credit check, window check, round-robin pick
+retire_window      32-slot window of destination masks, tokens, retire order
+d2d_link           core-to-d2d FIFO, Gray credit and token counters, link state
+wrappers           SRAM, clock gate, clock mux, synchronizer
+=================  ==================================================================  ==========
+
+The cell counts of each unit are measured at the first synthesis and kept in
+``runs/``. LANES sits in ``wdrr_pkg`` and is set within 2 to 4 to come nearest
+to 50,000 placed cells.
+
+Bounds transform and projection
+-------------------------------
+
+The center goes through the 4x4 matrix with w = 1, each row starting from the
+translation column, and the extents through the absolute values of the upper
+three columns of every row, including the w row. The w half-extent matters for
+a box that spans depth. Take a box at z = -10 with extents (2, 0, 5) under a
+GL perspective matrix. Divided by the center's w alone, its x edges land at
++-0.2 in NDC, while its near corners reach +-0.4. With the w half-extent, each
+edge is divided by whichever w bound moves it outward, and the box covers
++-0.4.
+
+Guard for the center's rounding
+  The center of each row is rounded six times: three products and three
+  sums, each to nearest even. Let E be the largest biased exponent among the
+  translation and the six rounded values. Each rounding is off by at most half
+  an ulp of its own result, and no result exceeds 2^(E - 126), so each error is
+  at most 2^(E - 151) and the six together at most 3 * 2^(E - 150). A result
+  flushed to zero is off by less than 2^-126, so six flushes stay under 2^-123.
+  The guard g is the larger of the two, added to the half-extent rounding up,
+  so the clip-space bounds contain every exact corner. Without it, a row with
+  translation 0.5 and products of 2^24 and -2^24 accumulates to 0 where the
+  exact sum is 0.5, which puts the box 512 pixels off on the 2,048-pixel screen.
+  With it, g is 3 * 2^1 = 6 and the box keeps its owner.
+
+Projection error
+  The reciprocal of a w bound uses the top 16 bits of its significand and a
+  16-bit quotient, each truncated, so it is within 2^-14 of the exact value,
+  relative. An edge whose magnitude is at most 8 in NDC therefore moves by
+  under 2^-11, half the one-pixel guard band (2^-10). An edge beyond 8 stays
+  beyond 1 after that error, so it selects the same clamped supertile. The
+  floor and ceiling at 16 fraction bits round each edge outward.
+
+All dies
+  A box whose minimum w is not above both 0 and the near-plane distance, or
+  whose bounds hold a NaN or an infinity, goes to all dies. So does every box
+  under the zero matrix that the block holds after reset.
+
+Throughput
+  A chunk takes 24 multiply-adds, so LANES lanes give one chunk per
+  ceil(24 / LANES) cycles, 8 at 3 lanes. Each row is a chain of three
+  dependent multiply-adds, so the sequencer interleaves the rows of
+  consecutive chunks to keep every lane busy. The locked goal is one chunk per
+  ceil(25 / LANES) cycles, 9 at 3 lanes. Every other unit sustains one chunk
+  per 6 cycles on the workload, so the lanes remain the limit at 4 lanes too.
+
+State tracker
+-------------
+
+The state is 256 rows of four 32-bit words in the master. A state flit reads
+its row, merges the new words on the next cycle and writes the row back, so a
+merge takes two master cycles. A word that changes sets the row's dirty flag
+for all four dies. The flags are 4 x 256 flops.
+
+Each die has a walk engine and a shadow. A walk step reads the master row and
+the shadow row, compares the four words on the next cycle, emits a delta flit,
+writes the master row into the shadow and clears the flag. The master's port
+serves merges and walk reads, one access a cycle. A walk engine reserves a
+place in its queue before it reads a row, so a full queue never loses a delta
+after the shadow has been written.
+
+Merge rule
+  A merge for a later chunk goes ahead while earlier walks run, except where
+  its row lies at or ahead of an earlier chunk's walk. A walk that has not yet
+  started, including one for a chunk whose mask is not known, counts as being
+  at row 0. Without that, take chunks 1, 2 and 3 for die 1, with chunk 1's
+  walk stalled at row 100. Chunk 2 writes B to row 5 and chunk 3 writes C to
+  row 5, both behind the only active walk. When chunk 2's walk starts it reads
+  C, and die 1 draws chunk 2 with chunk 3's state. The pipeline model
+  (:doc:`models`) finds this case with the rule removed.
+
+Single-cycle loops
+  Two steps close in one cycle by architecture: macro read data, a 32-bit
+  compare and the merge mux to the same macro's write port, in the master's
+  merge and in each shadow's walk. Each shadow's walk logic sits in the
+  channel in front of its own pins, and the master's read bus crosses to all
+  the channels.
+
+Cost of a walk
+  A walked row costs its shadow two cycles and the master one read. In the
+  workload a chunk writes one row and goes to about 1.6 dies, so the master is
+  busy about 4 cycles of 9 and each shadow about 2.
+
+Issue, credits and retire order
+-------------------------------
+
+The retire window holds the destination masks of the 32 oldest unretired
+chunks. A chunk header is accepted only while its sequence number is within 32
+of the oldest, and an output header issues only within the same window. At
+one chunk per 9 cycles, the window covers about 290 ns of die latency before
+the router stalls.
+
+Each cycle the issue loop checks credits and the window for the three remote
+queues, picks one eligible queue round robin, and updates its credit counter,
+the pick pointer and the window state, all in one cycle. The local queue
+issues in the same cycle under the same window check. Tokens from remote dies
+arrive as Gray counters from the faster clock, so a die can return more than
+one token in a core cycle. Each retires that die's oldest chunk still owed.
+
+Clock-domain crossings
+----------------------
+
+=====================  ===============  ===================================================
+Crossing               Direction        Scheme
+=====================  ===============  ===================================================
+Remote flits           core to d2d      8-entry flop FIFO with Gray pointers and two-stage
+                                        synchronizers, words qualified by the synchronized
+                                        write pointer
+Credit returns         d2d to core      one Gray counter per remote die
+Remote tokens          d2d to core      one Gray counter per remote die
+Link and reset state   both ways        two-stage synchronizers
+Reset pins             asynchronous     a synchronizer in each domain
+die_id                 static           stable while core_rst_n is high
+=====================  ===============  ===================================================
+
+FIFO depth
+  A write pointer takes up to three d2d_clk edges to be seen on the read side
+  (2.4 ns), and the read pointer up to three core_clk edges to come back
+  (3 ns). With a cycle on each side to register the pointers, the round trip
+  is about 7.2 ns, or about 7 core cycles at one flit per cycle. Eight
+  entries keep the FIFO streaming.
+
+Every crossing path, FIFO words and status bits included, is bounded by
+set_max_delay of 800 ps (one d2d_clk period) with -ignore_clock_latency and
+set_false_path -hold. No clock groups are used.
+
+Resets
+------
+
+Every flop is a kit scan flop with a synchronous reset. Each reset pin enters
+a two-stage synchronizer in each domain, so both sides of every crossing see
+either reset. The synchronized resets are held inactive while scan_mode is
+high. cmd_ready, loc_valid and d2d_valid are also gated directly by their
+domain's reset pin.
+
+Minimum length
+  A reset reaches its own domain's logic on the third edge after the pin
+  falls (two synchronizer stages and the registers it clears) and the other
+  domain's logic on that domain's third edge. The link state then crosses back
+  in three more edges of the other clock. The longest chain is 3 d2d edges and
+  3 core edges, 5.4 ns. Each reset pin must stay low for 8 edges of each clock
+  (8 ns of core_clk, 6.4 ns of d2d_clk), which leaves two edges of margin on
+  the slower side.
+
+Initialization
+  After core reset the tracker writes zeros into all 256 rows of the master
+  and the four shadows in parallel, which takes 256 cycles. cmd_ready stays
+  low until this is done and the link state is settled: the link is up, or the
+  d2d side is held in reset.
+
+Each reset alone is described in :doc:`interface`.
+
+Clocks and modes
+----------------
+
+=========  ==================  ======  =====================  ==================
+Clock      Source              Period  Relation               Uncertainty
+=========  ==================  ======  =====================  ==================
+core_clk   die PLL             1.0 ns  main                   30 ps setup, 10 ps hold
+d2d_clk    adapter word clock  0.8 ns  asynchronous           25 ps setup, 10 ps hold
+scan_clk   tester              10 ns   scan shift only        30 ps setup, 10 ps hold
+=========  ==================  ======  =====================  ==================
+
+Each functional clock passes a clock mux at its root, which selects scan_clk
+while scan_mode is high. The ``func`` mode holds scan_mode and scan_en at 0 and
+defines core_clk and d2d_clk. The ``shift`` mode holds both at 1 and defines
+scan_clk alone, which reaches every flop through the two muxes. Each mode has
+its own SDC in ``constraints/``.
+
+Skew schedule
+-------------
+
+The register tree of core_clk is built with the macros' clock pins
+disconnected, and each macro is then hung on the tree at the arrival that the
+schedule gives. Offsets are from the mean arrival at the flops outside the
+schedule. An offset made of buffer delay shrinks at the faster corners, so
+each corner has its own planned value and is held to it within 15 ps.
+
+=====================  ======  ======  ======  ========================================================
+Group                  SS      TT      FF      Reason
+=====================  ======  ======  ======  ========================================================
+u_state_master         -80 ps  -60 ps  -48 ps  hold margin at its inputs against the macro's 50 ps hold;
+                                               its read data feeds the merge and all four walks
+u_state_shadow0..3     -80 ps  -60 ps  -48 ps  hold margin at its inputs; its walk step starts and
+                                               ends at this macro, so the offset costs it nothing
+u_ingress_ram          -80 ps  -60 ps  -48 ps  hold margin at its inputs; read data feeds the
+                                               assembler
+u_outq0..3 RAM         -80 ps  -60 ps  -48 ps  hold margin at its inputs; read data feeds the port
+                                               registers and the FIFO
+issue-loop flops       0       0       0       the loop starts and ends in this group
+port registers         0       0       0       port budgets count from the mean arrival
+=====================  ======  ======  ======  ========================================================
+
+The offsets were checked against the relations of Digital Integrated
+Circuits: A Design Perspective (Rabaey, Chandrakasan and Nikolić), Timing
+Issues, "Clock Constraints in Edge-Triggered Systems". With the skew taken as
+the capture edge's arrival less the launch edge's, a path meets setup when
+t_c-q + t_logic + t_su <= T + skew - 2 t_jitter, and hold when
+t_c-q + t_logic,min >= t_hold + skew + 2 t_jitter. For a path into a macro,
+skew is -80 ps at SS. Setup loses 80 ps there, and hold gains 80 ps against
+the macro's 50 ps hold time, which removes most hold buffers at its inputs.
+For a path out of a macro, skew is +80 ps. Setup gains 80 ps after the
+macro's slow clock-to-output, and hold loses 80 ps, which the macro's
+clock-to-output (far above 80 ps) covers. A path from a macro back to itself
+sees no skew. At FF the hold check into a macro uses the FF offset of
+-48 ps. The paths into the macros are checked at the first placement with
+the offsets applied as clock latency.
+
+Floorplan
+---------
+
+The core is a rectangle of 1.4:1 with a keep-out at its north-east corner,
+a quarter of the width by a third of the height, for the die's PLL and process
+monitor. The keep-out has no cells, pins or signal wires on any layer.
+
+Outline
+  The core's area makes the starting utilization 54%, counting standard cells
+  and macros over the core less the keep-out. The keep-out is a twelfth of the
+  core, so the core area is (cells + macros) / 0.54 / (11/12). The macros are
+  5 x 16.72 x 84 um plus 5 x 33.25 x 46.8 um, 14,803 um2. The floorplan
+  script computes the outline from the synthesized cell area. At 6,500 um2 of
+  cells the core is about 245 x 175 um and the keep-out about 61 x 58 um.
+
+=============  ============================================  ====================================================
+Region         Place                                         Contents
+=============  ============================================  ====================================================
+North band     84 um along the north edge, west of the       shadow 0 (MY), channel A, shadow 1 (R0), master (MY),
+               keep-out                                      channel B, shadow 2 (R0), shadow 3 (MY), channel C
+South band     47 um along the south edge, above an 8 um     ingress SRAM at the west end facing the cmd pins;
+               strip for the loc port registers              the four queues in two facing pairs, queue 0
+                                                             nearest the loc pins
+Middle band    between the bands, and east of the north      parser, configuration, transform, projection,
+               band below the keep-out                       ownership, assembler, issue, retire; d2d_link at
+                                                             the east end under the d2d pins
+=============  ============================================  ====================================================
+
+The fakeram pins are on the macro's west edge in R0, so MY turns them east.
+Each shadow's pins face a channel, and the walk logic of that shadow is placed
+there. With channels of about 22 um the north row is about 150 um long and
+fits west of the keep-out. The master's pins face channel B, and its read bus
+crosses two macro widths on M5 to M7 (about 35 um) to reach channels A and C.
+
+========  ==========================================================
+Edge      Pins
+========  ==========================================================
+West      cmd_*, die_id, core_rst_n
+South     loc_*, scan_*
+East      d2d_*, d2d_clk, d2d_rst_n, below the keep-out
+North     core_clk, over channel B
+========  ==========================================================
+
+Signals use M1 to M7. M8 and M9 belong to the top's grid.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 (vertical) and M6 (horizontal) straps cover
+the core and cross the macros, so that M5 lands on their M4 supply stripes.
+M7 straps are the block's supply pins. The top's M8 straps cross them, and
+the IR analysis is fed at those crossings, at the M8 pitch that the
+integration notes require of the top. The limit is 2% of the supply on each
+rail at the workload's power, with 8 mW per 256x128 macro and 6 mW per 64x256
+macro.
+
+Scan and clock gating
+---------------------
+
+Every flop is a kit scan flop. Chains stay within one clock domain, are
+stitched by location after the first global placement, hold at most 600
+flops each, and never end on a synchronizer's first stage. The SRAMs stay
+outside the chains. In shift mode the functional paths between the two
+domains' flops are disabled by the scan muxes or declared false with a written
+reason. Clock gates are kit ICG cells behind ``wdrr_clock_gate``, with the test
+enable on scan_en and the enable forced on during reset. They gate the
+configuration registers, the lanes' pipeline registers by valid, the dirty
+flags in groups of 32 and the FIFO entries.
+
+Budgets measured by the project
+-------------------------------
+
+==========================================  ==========================  ======================================
+Target                                      Limit                       Measured by
+==========================================  ==========================  ======================================
+Placed standard cells                       about 50,000                synthesis and placement reports
+Starting utilization                        54%                         floorplan check, over core less keep-out
+SLVT share                                  at most 28% of cells        project script
+Hold buffers                                under 8% of cell area       project script
+core_clk insertion delay                    at most 350 ps              project script
+Skew among flops outside the schedule       at most 80 ps               project script
+Schedule                                    within 15 ps at each corner project script
+Static IR drop                              2% per rail                 sign-off
+Throughput                                  ceil(25 / LANES) cycles     testbench figure, sign-off goal
+==========================================  ==========================  ======================================
+
+Verification
+------------
+
+Two Murphi models come before the state tracker and issue RTL: one of the
+messages between the router and the dies, and one of the tracker's pipeline
+cycle by cycle (:doc:`models`). A Python model (:doc:`model`) gives the
+expected flits bit for bit, and its own property check confirms over a random
+sweep that every projected corner's supertile is in the mask. The
+self-checking testbench (:doc:`testbench`) is written from this specification
+and :doc:`interface`, and runs in Verilator and in the simulator.
