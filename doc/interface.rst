@@ -102,7 +102,8 @@ Draw flit
   256 opaque bits, passed unchanged.
 
 Matrix packet
-  The header carries the near-plane distance (FP32) at [63:32]. Coefficient
+  The header carries the near-plane distance (FP32) at [63:32]. Its other
+  bits beyond the type are ignored, as are those of a map header. Coefficient
   flit 0 holds rows 0 and 1, flit 1 rows 2 and 3, element m[r][c] at bits
   [32 (4 (r mod 2) + c) +: 32] of flit r / 2. Row 3 is the w row and column 3
   the translation column.
@@ -174,10 +175,14 @@ Bounds transform
 
 FP32 arithmetic here is IEEE 754 binary32 with these exceptions. An input whose
 exponent field is 0 is read as zero of its sign. A result below 2^-126 in
-magnitude becomes zero of its sign when rounded to nearest, 2^-126 when rounded
-up from a positive value, and -2^-126 when rounded down from a negative value
-(the other directions give a zero). Any NaN result is 0x7FC00000. An exact zero
-sum is +0, except when rounded down, where it is -0. RNE, RU and RD below
+magnitude, judged on the exact result before rounding, becomes zero of its
+sign when rounded to nearest, 2^-126 when rounded up from a positive value,
+and -2^-126 when rounded down from a negative value (the other directions give
+a zero). Any NaN result is 0x7FC00000. An exact zero sum is +0, -0 + -0
+included, except when rounded down, where it is -0. A zero product takes the
+exclusive OR of the signs. Overflow follows IEEE 754: rounding to nearest gives
+an infinity, and a directed rounding toward zero gives the largest finite
+value. RNE, RU and RD below
 round to nearest even, toward plus infinity and toward minus infinity. Each
 operation rounds once, and no operation is fused.
 
@@ -211,7 +216,7 @@ The screen is 16 by 16 supertiles over NDC -1 to +1 in x and y, each supertile
 1. Reciprocals. For each w bound (lo_3 and hi_3, both positive and normal),
    write it as M * 2^(e - 23) with M its 24-bit significand. With
    M16 = floor(M / 256), q = floor(2^31 / M16), and the reciprocal is taken
-   as q * 2^-(e + 15).
+   as q * 2^-(e + 16).
 2. Edges. The low edge of x divides lo_0 by hi_3 when lo_0 is at least 0 and by
    lo_3 otherwise. The high edge divides hi_0 by lo_3 when hi_0 is at least 0
    and by hi_3 otherwise. Dividing means multiplying exactly by the
