@@ -21,7 +21,8 @@ die_id         static, stable while core_rst_n is high
 scan_mode      0 in functional operation, 1 in scan shift
 =============  ==================================================================
 
-Both functional clocks must run throughout each reset. The clock roots of the
+Both functional clocks must run throughout each reset, and both resets must
+be applied together at power-up. The clock roots of the
 block's trees have their insertion delay stated in the Liberty views.
 
 Requirements on the neighbours
@@ -34,9 +35,9 @@ on the following.
   whenever d2d_link_up falls, whatever the cause, and announces its buffer
   space as credit pulses only after d2d_link_up rises. It holds at most 64
   flits per destination die.
-- Before credits are announced after a link reset, each remote die has
-  finished or discarded every chunk received before the reset and sends no
-  token for those chunks.
+- Once d2d_link_up falls, for whatever reason, no remote die sends a token
+  for a chunk it received before the fall, and before credits are announced
+  after the rise each remote die has finished or discarded every such chunk.
 - Each die clears its copy of the state to zeros after that discard, and
   whenever the router's core reset is applied, before credits are announced.
 - The front end and the local die's receiver are reset whenever core_rst_n

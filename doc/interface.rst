@@ -313,7 +313,9 @@ Resets
 
 Both clocks must run during a reset. core_rst_n and d2d_rst_n must each stay
 low for at least 8 rising edges of core_clk and 8 rising edges of d2d_clk.
-A reset pin may rise or fall at any time, without regard to either clock.
+A reset pin may rise or fall at any time, without regard to either clock. At
+power-up both resets must be low together for that long, since the crossing's
+pointers start from a known value only when both sides are reset at once.
 
 After core_rst_n rises the router clears the current state and every shadow,
 which takes 256 core_clk cycles plus the synchronizers. cmd_ready stays low
@@ -347,9 +349,9 @@ These are stated again in the integration notes.
 - The adapter discards every flit and partial chunk that it holds whenever
   d2d_link_up falls, whatever the cause, and announces its buffer space as
   credits only after d2d_link_up rises.
-- Before credits are announced after a link reset, each remote die has
-  finished or discarded every chunk received before the reset, and its tokens
-  for those chunks are not sent.
+- Once d2d_link_up falls, for whatever reason, no remote die sends a token
+  for a chunk it received before the fall. Before credits are announced after
+  the rise, each remote die has finished or discarded every such chunk.
 - Each die clears its state to zeros after that discard and whenever the
   router's core reset is applied, and before credits are announced.
 - The front end and the local die's receiver are reset whenever core_rst_n
