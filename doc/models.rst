@@ -1,0 +1,259 @@
+Protocol models
+===============
+
+Two Murphi models in ``model/murphi`` are checked with rumur by ``make model``,
+outside CI.
+
+State tracker pipeline
+----------------------
+
+``state_pipeline.m`` models the state tracker one core clock cycle per rule
+firing: the master, the shadows, the dirty flags and their counts, the merge
+(read, then write on the next cycle), one walk engine per die with its compare
+stage and delta register, the master port arbiter and the launch of chunks. It
+has the stalls of the plan and no others. The size is the smallest at which
+requests meet on one row: 3 rows of one 1-bit word, 2 dies and 3 chunks with
+one state write each. When every chunk has been drawn the model starts again
+from the state after the init pass.
+
+The neighbours are free to do anything the interface allows. Ingress offers
+each chunk's state write (any row, any value) whenever it likes and holds it
+until it is taken. The ownership test offers each chunk's mask (any of the
+four) likewise. Each die's queue space is chosen afresh in every cycle.
+
+Checks
+~~~~~~
+
+=========  ==================================================================
+Kind       Check
+=========  ==================================================================
+Ownership  At most one master access in a cycle (merge read, merge write or a
+           walk read). A shadow is never read and written in one cycle. A delta
+           register is loaded only when it is empty or being emptied. A dirty
+           flag is never set and cleared in one cycle.
+Data       When a die draws a chunk, its words equal the state after that
+           chunk's writes in stream order. Each delta's mask marks exactly the
+           words that differ from what the die holds. A shadow equals what its
+           die holds plus the delta on its way. A shadow row whose flag is clear
+           equals the master row. Each dirty count equals the number of its set
+           flags.
+Order      Deltas of a chunk arrive in increasing row order. A die draws chunks
+           in stream order. A die receives exactly the number of deltas
+           announced at launch.
+Deadlock   Rumur's stuttering check: a state from which every firing leads back
+           to itself is an error. The restart rule keeps the finished state
+           from counting as one.
+=========  ==================================================================
+
+Results
+~~~~~~~
+
+The verifier is built with ``--threads 4`` and compiled with ``-O2 -mcx16``.
+
+==============================  ==========  ============  ==================================
+Setting                         States      Time          Result
+==============================  ==========  ============  ==================================
+Merge rule of the plan          153,941     2 s           no error
+``OLD_MERGE_RULE`` true         about       under 1 s     die draws a chunk with a later
+                                15,000                    chunk's state
+==============================  ==========  ============  ==================================
+
+``OLD_MERGE_RULE`` keeps only the walks already launched (or launching in
+that cycle) as obstacles to a merge, and drops the rule that every earlier
+chunk not yet launched counts as a walk at row 0. The shortest trace has two
+chunks. Chunk 0 writes row 2 and its mask is not yet known. Chunk 1 writes row
+2 again, which no active walk blocks. Chunk 0's walk then reads chunk 1's
+value. The state count of this run varies a little with the thread schedule.
+
+The three-chunk case of the specification also appears when the masks are
+offered before the merges (a change made by hand for one run, not kept).
+Chunk 0 goes to die 1 and its last delta waits for queue space. Chunk 1 goes to
+both dies and cannot launch, since die 1's engine is busy. Chunk 2 writes row
+1, which die 1's walk has passed. Chunk 1's walk for die 0 then reads chunk 2's
+value.
+
+Larger sizes were run by hand with no error: 3 rows, 2 dies and 4 chunks
+(1,740,502 states, 19 s), 3 rows, 3 dies and 3 chunks (3,261,582 states,
+90 s), and 4 rows, 2 dies and 3 chunks (341,672 states, 4 s). Each check was
+also seen to fail on a model with one fault put in by hand: a merge read that
+ignores the grant (two master accesses), a walk that waits for ingress to go
+idle (deadlock) and a walk whose search restarts at row 0 (an invariant).
+``make model`` repeats the two runs of the table and fails unless the first
+passes and the second finds the race.
+
+Decisions
+~~~~~~~~~
+
+The plan leaves these to the design. The RTL follows each of them.
+
+- The master port serves a merge write first, then walk reads round robin
+  over the engines, then a merge read. A merge write always follows its read,
+  so a merge never holds the port waiting.
+- A walk engine reads a row only in a cycle where its queue has space and
+  its delta register is empty or being emptied. The compare stage writes the
+  shadow in the next cycle, so an engine reads at most every other cycle.
+- A walk's position is the next dirty row it will read. It is found in the
+  read cycle by searching that cycle's flags above the row being read. The
+  flags above an active walk can only be cleared by that walk, so the search
+  never goes stale.
+- A chunk launches no earlier than the cycle after its last merge write, so
+  its delta counts and its first row come from settled flags.
+- An engine takes a new chunk only when its last compare is done and its
+  delta register is empty.
+- A walk launching in a cycle blocks a merge read in that cycle, whatever its
+  rows.
+- At most one chunk waits between its last merge and its launch. The state
+  writes of the next chunk wait until it launches, which is how the tracker
+  applies the rule that an unlaunched chunk counts as a walk at row 0.
+- A merge write and a walk's compare stage never fall in one cycle, because
+  the read before each of them takes the master port. So a flag is never set
+  and cleared together. The RTL lets the set win all the same.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Link resets, invalid shadows and full walks. The link messages model covers
+  the shadows across a link reset.
+- Core reset and the init pass.
+- Rows of several words and the word mask. A write of the value already held
+  stands for a word that is masked off or unchanged.
+- Chunks with no state flit or with several.
+- The assembler's ch_ready. Holding a launch back has the same effect as a
+  late mask, which the model covers.
+- The width of the real search and counts (256 rows).
+
+Link messages
+-------------
+
+``link_messages.m`` models the messages between the router and the dies, one
+message per rule firing: chunks with their state deltas, credits, tokens,
+d2d_link_up in each clock domain, and the d2d and core resets. The size is the
+smallest at which they collide: the local die and one remote die, a retire
+window of 2 (sequence numbers modulo 4), two chunks in each queue, a FIFO of
+one flit, an adapter buffer of two flits and a state of one bit. A chunk is a
+header flit, which carries the delta, and a draw flit. At most one reset of
+each kind happens in a run, and a rule that ends the resets early lets a state
+that only a reset could free show up as a deadlock.
+
+The neighbours do anything the interface allows. Each chunk has any mask and
+may change the state or not. The local die takes its chunks whenever it likes.
+The remote die takes flits from the adapter's buffer, returns a credit per
+flit and a token per chunk drawn, each at any time. Either reset can come at
+any point, and each ends at any time after the other side has seen it.
+
+Checks
+~~~~~~
+
+=========  ==================================================================
+Kind       Check
+=========  ==================================================================
+Ownership  A flit never reaches a full adapter buffer. While the link is up in
+           both clocks and credits are announced, credits, flits in the FIFO
+           and in the buffer, and credits on their way add up to the buffer
+           size. No flit stays in the adapter while the link is down. A window
+           slot is never taken twice.
+Data       When a die draws a chunk, its state equals the state after that
+           chunk's writes in stream order.
+Order      A die draws only chunks that the router holds in its window, for
+           which the die is in the mask, once each and in stream order. A
+           token never retires a chunk that its die has not drawn. A chunk
+           retires only after every die in its mask has drawn it or has been
+           excused by a link drop. A chunk from before a core reset is never
+           drawn after the die has cleared its state. A header inside a chunk,
+           or a draw flit without a header, is an error.
+Deadlock   Rumur's stuttering check, and a liveness property that an empty
+           window can be reached from every state.
+=========  ==================================================================
+
+Results
+~~~~~~~
+
+The verifier is built with ``--threads 4`` and compiled with ``-O2 -mcx16``.
+Each constant below switches one part of the reset rules of the interface
+off and restores the policy that came before it. A run with an error stops at
+the first one, so its state count depends a little on the thread schedule.
+
+=====================================  ==========  =====  ===================================================
+Setting                                States      Time   Result
+=====================================  ==========  =====  ===================================================
+every rule                             3,932,152   47 s   no error
+``FLUSH_ALL_QUEUED`` false             1,336,142   2 s    die state differs from the chunk's state
+``EXCUSE_FLUSHED`` false               389,332     1 s    deadlock
+``FULL_STATE_AFTER_DROP`` false        704,278     2 s    die state differs from the chunk's state
+``DROP_OLD_TOKENS`` false              302,128     1 s    token retires a chunk that the die has not drawn
+same, no core reset                    254,548     1 s    token retires a chunk that the die has not drawn
+``DISCARD_ON_ANY_FALL`` false          291,491     1 s    chunk from before a core reset drawn after the
+                                                          die cleared its state
+every rule, two link resets            7,167,273   81 s   no error (run by hand)
+=====================================  ==========  =====  ===================================================
+
+The traces are these.
+
+- Without ``FLUSH_ALL_QUEUED`` the remote queue is flushed only to a chunk
+  boundary. Chunk 0 makes the state 1 and goes to the local die. Chunk 1
+  carries the delta to the remote die and chunk 2 follows with none. Chunk 1's
+  header is in the adapter when the d2d reset comes, so it is discarded and
+  chunk 1 is excused, but chunk 2 stays queued. After the link comes up chunk
+  2 reaches a die whose state is 0.
+- Without ``EXCUSE_FLUSHED`` the queue is flushed but only issued chunks lose
+  their remote mask bit. A chunk that was queued and never issued then never
+  retires, and the window stops.
+- Without ``FULL_STATE_AFTER_DROP`` the remote shadow stays valid across the
+  drop. The first chunk after the link comes up carries no delta to a die that
+  lost the one before.
+- Without ``DROP_OLD_TOKENS`` the remote die returns a token for a chunk drawn
+  before the drop after the link is up again. It retires the die's first new
+  chunk, whose header has just issued and which the die has not drawn. The
+  first trace reaches this through a core reset, the second through a d2d
+  reset alone.
+- Without ``DISCARD_ON_ANY_FALL`` the adapter discards only on its own reset.
+  After a core reset alone it keeps a draw flit, the die clears its state and
+  then finishes the old chunk on top of it.
+
+``make model`` repeats the runs of the table but the last, and fails unless the
+first passes and every other finds its error.
+
+Decisions
+~~~~~~~~~
+
+- A die never returns a token for a chunk received before a fall of
+  d2d_link_up, at any time after the fall. The first run had the die drop such
+  tokens at its clean-up, which may come after the link is up again, and it
+  found the stale token. Tokens are counted from the rise of d2d_link_up,
+  before credits are announced, so dropping them before the announcement is
+  not enough.
+- The rules on the remote die apply to every fall of d2d_link_up, whatever
+  its cause. The first stale token above came after a core reset alone.
+- d2d_link_up rises only after the core clock has seen it low and the FIFO
+  has been drained on the d2d side. The core clock then cannot miss a drop,
+  and no flit from before the drop is sent after it.
+- Credits and tokens are counted on the d2d side only while d2d_link_up is
+  high. The core side takes them only while its own view of the link is up.
+  Counts that cross while the link falls are taken before the drop or lost,
+  and counts from before a fall are never taken after the next rise.
+- The d2d side drains the FIFO without sending while d2d_link_up is low,
+  and the core side pushes only while its view of the link is up.
+- On the drop the core clears the remote mask bit of every chunk in the
+  window, zeroes the credits, flushes the remote queue and marks the shadow
+  invalid, in one step. A chunk launched while the link is down has no remote
+  bit.
+- The adapter announces the free space of its buffer, which is the whole
+  buffer under the rules.
+- The core reset's end waits until the d2d side has seen it, which the
+  minimum reset length assures.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- More than one remote die, so the round robin over remote queues.
+- Chunks of more than two flits, and partial chunks on the local port. A
+  local chunk is one transfer.
+- Several tokens for one die in one cycle. Tokens arrive one at a time, and
+  the Gray counters carry any number between two reads.
+- Timing: synchronizer delays, metastability and the minimum reset lengths.
+  A message crosses in one firing, and the RTL keeps the order of the
+  decisions above.
+- The merge and walk pipeline, which the other model covers. A chunk's merge
+  and walks take one step here.
+- The init pass, cmd_ready's wait for the link, sequence numbers beyond 4 and
+  the full sizes of the window, queues, FIFO and adapter buffer.
