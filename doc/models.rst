@@ -9,12 +9,12 @@ State tracker pipeline
 
 ``state_pipeline.m`` models the state tracker one core clock cycle per rule
 firing: the master, the shadows, the dirty flags and their counts, the merge
-(read, then write on the next cycle), one walk engine per die with its compare
-stage and delta register, the master port arbiter and the launch of chunks. It
-has the stalls of the plan and no others. The size is the smallest at which
-requests meet on one row: 3 rows of one 1-bit word, 2 dies and 3 chunks with
-one state write each. When every chunk has been drawn the model starts again
-from the state after the init pass.
+(read, then write on the next cycle), one walk engine per die with its search,
+compare stage and delta register, the master port arbiter and the launch of
+chunks. It has the stalls of the plan and no others. The size is the smallest
+at which requests meet on one row: 3 rows of one 1-bit word, 2 dies and 3
+chunks with one state write each. When every chunk has been drawn the model
+starts again from the state after the init pass.
 
 The neighbours are free to do anything the interface allows. Ingress offers
 each chunk's state write (any row, any value) whenever it likes and holds it
@@ -48,56 +48,62 @@ Deadlock   Rumur's stuttering check: a state from which every firing leads back
 Results
 ~~~~~~~
 
-The verifier is built with ``--threads 4`` and compiled with ``-O2 -mcx16``.
+``make model`` builds each verifier with ``--threads 4`` and compiles it with
+``-O2 -mcx16``. It fails unless the first run below passes and the second stops
+on the data check.
 
-==============================  ==========  ============  ==================================
-Setting                         States      Time          Result
-==============================  ==========  ============  ==================================
-Merge rule of the plan          153,941     2 s           no error
-``OLD_MERGE_RULE`` true         about       under 1 s     die draws a chunk with a later
-                                15,000                    chunk's state
-==============================  ==========  ============  ==================================
+==============================  ============  ========  ======================================
+Setting                         States        Time      Result
+==============================  ============  ========  ======================================
+Merge rule of the plan          155,281       2 s       no error
+``OLD_MERGE_RULE`` true         2,000 to      under     a die draws a chunk with a later
+                                30,000        1 s       chunk's state
+==============================  ============  ========  ======================================
 
-``OLD_MERGE_RULE`` keeps only the walks already launched (or launching in
-that cycle) as obstacles to a merge, and drops the rule that every earlier
-chunk not yet launched counts as a walk at row 0. The shortest trace has two
-chunks. Chunk 0 writes row 2 and its mask is not yet known. Chunk 1 writes row
-2 again, which no active walk blocks. Chunk 0's walk then reads chunk 1's
-value. The state count of this run varies a little with the thread schedule.
+``OLD_MERGE_RULE`` keeps only the walks already launched (or launching in that
+cycle) as obstacles to a merge, and drops the rule that every earlier chunk
+not yet launched counts as a walk at row 0. The trace printed, and the state
+count with it, varies with the thread schedule. A typical one has three
+chunks. Chunk 1 writes row 0 and its mask is not yet known, so it cannot
+launch. Chunk 2 writes row 0 again, which no active walk blocks. Chunk 1 then
+goes to die 0, its walk reads chunk 2's value, and die 0 draws chunk 1 with
+chunk 2's state.
 
-The three-chunk case of the specification also appears when the masks are
-offered before the merges (a change made by hand for one run, not kept).
-Chunk 0 goes to die 1 and its last delta waits for queue space. Chunk 1 goes to
-both dies and cannot launch, since die 1's engine is busy. Chunk 2 writes row
-1, which die 1's walk has passed. Chunk 1's walk for die 0 then reads chunk 2's
-value.
+The form of the specification's example, where the earlier chunk's mask is
+known but its die's engine is still busy, was found in a run by hand with the
+masks offered before the merges (a change not kept in the model). Chunk 0 goes
+to both dies and die 0's last delta waits for queue space. Chunk 1 goes to die
+0 and cannot launch. Chunk 2 writes row 2, behind every active walk. Chunk 1's
+walk then reads chunk 2's value.
 
-Larger sizes were run by hand with no error: 3 rows, 2 dies and 4 chunks
-(1,740,502 states, 19 s), 3 rows, 3 dies and 3 chunks (3,261,582 states,
-90 s), and 4 rows, 2 dies and 3 chunks (341,672 states, 4 s). Each check was
-also seen to fail on a model with one fault put in by hand: a merge read that
-ignores the grant (two master accesses), a walk that waits for ingress to go
-idle (deadlock) and a walk whose search restarts at row 0 (an invariant).
-``make model`` repeats the two runs of the table and fails unless the first
-passes and the second finds the race.
+These runs were also made by hand, each with no error: 3 rows, 2 dies and 4
+chunks (1,771,302 states, 21 s), 3 rows, 3 dies and 3 chunks (3,301,164 states,
+92 s), and 4 rows, 2 dies and 3 chunks (345,472 states, 4 s). Each check was
+seen to fail on a copy with one fault put in by hand: a merge read that
+ignores the walk grant (two master accesses), a walk that waits for ingress to
+go idle (deadlock), a search that restarts at row 0 (an invariant), and a walk
+position that counts a row under compare as the end of the walk (data).
 
 Decisions
 ~~~~~~~~~
 
-The plan leaves these to the design. The RTL follows each of them.
+The plan leaves these to the design. The RTL follows each of them, and the
+specification should take them over.
 
-- The master port serves a merge write first, then walk reads round robin
-  over the engines, then a merge read. A merge write always follows its read,
-  so a merge never holds the port waiting.
-- A walk engine reads a row only in a cycle where its queue has space and
-  its delta register is empty or being emptied. The compare stage writes the
+- The master port serves a merge write first, then a merge read, then walk
+  reads round robin over the engines. A merge write always follows its read,
+  so a merge never holds the port waiting. Merges go first because each one
+  already sits behind every active walk, and the next launch waits for them.
+- A walk engine reads a row only in a cycle where its queue has space and its
+  delta register is empty or being emptied. The compare stage writes the
   shadow in the next cycle, so an engine reads at most every other cycle.
-- A walk's position is the next dirty row it will read. It is found in the
-  read cycle by searching that cycle's flags above the row being read. The
+- A walk's position is the next dirty row it will read. While a row is under
+  compare, the position is the row after it. The next dirty row is searched in
+  the read cycle, on that cycle's flags, and taken in the compare cycle. The
   flags above an active walk can only be cleared by that walk, so the search
   never goes stale.
-- A chunk launches no earlier than the cycle after its last merge write, so
-  its delta counts and its first row come from settled flags.
+- A chunk launches no earlier than the cycle after its last merge write, and
+  its delta counts and first row come from the flags of the launch cycle.
 - An engine takes a new chunk only when its last compare is done and its
   delta register is empty.
 - A walk launching in a cycle blocks a merge read in that cycle, whatever its
@@ -107,7 +113,7 @@ The plan leaves these to the design. The RTL follows each of them.
   applies the rule that an unlaunched chunk counts as a walk at row 0.
 - A merge write and a walk's compare stage never fall in one cycle, because
   the read before each of them takes the master port. So a flag is never set
-  and cleared together. The RTL lets the set win all the same.
+  and cleared together.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,7 +126,8 @@ What the model leaves out
 - Chunks with no state flit or with several.
 - The assembler's ch_ready. Holding a launch back has the same effect as a
   late mask, which the model covers.
-- The width of the real search and counts (256 rows).
+- The width of the real search and counts (256 rows), and the way the RTL
+  pipelines its search and stages its state writes.
 
 Link messages
 -------------
