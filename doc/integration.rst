@@ -64,9 +64,10 @@ assumed driven by BUFx4_ASAP7_75t_R, and each output drives 8 fF.
 Power
 -----
 
-The block's supply pins are its M7 straps. The top's M8 straps must cross them
-at the pitch given in :doc:`plan`, and the block's IR drop is judged with the
-supply fed at those crossings. The block's share of the IR budget is 2% of the
+The block's supply pins are its M7 straps, vertical, 0.544 um wide, one per
+net every 10.8 um. The top's M8 straps must cross them at a pitch of 21.6 um
+per net or less, and the block's IR drop is judged with the supply fed at
+those crossings (:doc:`plan` derives the pitches). The block's share of the IR budget is 2% of the
 supply per rail, and the top's own drop adds to it. Signals use M1 to M7. M8
 and M9 over the block belong to the top's grid.
 

@@ -332,6 +332,37 @@ integration notes require of the top. The limit is 2% of the supply on each
 rail at the workload's power, with 8 mW per 256x128 macro and 6 mW per 64x256
 macro.
 
+Strap pitches
+  The drop is judged at the typical corner, 0.70 V, so each rail may lose
+  14 mV. A 256x128 macro draws 8 mW / 0.7 V over 16.72 x 84 um, 8.1 uA/um2,
+  and a 64x256 macro 5.5 uA/um2. The cells are planned at 30 mW over the core
+  (a first estimate without vectors gave 16.7 mW), 1.4 uA/um2 on average,
+  taken as 2.8 at the densest. The macros set the strap pitches. A strap fed
+  at both ends, serving a width w with resistance r per um over a length L,
+  drops J w r L^2 / 8. A via array drops its current times its resistance.
+  Resistances per um come from the platform's RC values, scaled by width.
+
+  ===========================  ====================  =======
+  Term                         Formula               Drop
+  ===========================  ====================  =======
+  rails between M5 straps      J 0.54 r p5^2 / 8     0.15 mV
+  M2 to M5 via stack (46 ohm)  J 0.54 p5 46          0.37 mV
+  M5 between M6 straps         J p5 r5 p6^2 / 8      2.47 mV
+  V5 array (1.5 ohm)           J p5 p6 1.5           0.71 mV
+  M6 between M7 straps         J p6 r6 p7^2 / 8      1.69 mV
+  V6 array (0.46 ohm)          J p6 p7 0.46          0.44 mV
+  M7 between M8 feeds          J p7 r7 p8^2 / 8      3.78 mV
+  Sum                                                9.6 mV
+  ===========================  ====================  =======
+
+  With M5 straps (0.12 um) every 5.4 um per net, three across each 256x128,
+  M6 (0.288 um) and M7 (0.544 um) every 10.8 um, and the top's M8 every
+  21.6 um, the sum is 9.6 mV, 1.4% of the supply. An M7 strap that ends at
+  the keep-out is fed from one side and can lose up to 5.2 mV there, which
+  still stays under 14 mV. These figures are estimates from the platform's
+  RC values and single-cut via resistances. The sign-off IR check, fed at the
+  M7 and M8 crossings, is the measure.
+
 Scan and clock gating
 ---------------------
 
