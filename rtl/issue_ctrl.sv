@@ -170,8 +170,12 @@ module issue_ctrl
 
   // The adapter holds at most 64 flits per die, so a count past 64 is a fault
   // of the credit returns.
+  logic [3:1] credit_ok;
+
   for (genvar k = 1; k < 4; k++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst) credit[k] <= CREDIT_BITS'(64));
+    assign credit_ok[k] = credit[k] <= CREDIT_BITS'(64);
   end
+
+  a_credit : assert property (@(posedge clk) disable iff (rst) &credit_ok);
 
 endmodule
