@@ -1,7 +1,7 @@
 package wdrr_pkg;
 
   // sizing
-  localparam int LANES = 3;
+  localparam int LANES = 2;
   localparam int FLIT_BITS = 256;
   localparam int SCAN_CHAINS = 32;
 
