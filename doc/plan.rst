@@ -64,9 +64,34 @@ d2d_link           core-to-d2d FIFO, Gray credit and token counters, link state
 wrappers           SRAM, clock gate, clock mux, synchronizer
 =================  ==================================================================  ==========
 
-The cell counts of each unit are measured at the first synthesis and kept in
-``runs/``. LANES sits in ``wdrr_pkg`` and is set within 2 to 4 to come nearest
-to 50,000 placed cells.
+LANES sits in ``wdrr_pkg`` and is set within 2 to 4 to come nearest to
+50,000 placed cells. The first synthesis gave 57,768 cells at 2 lanes, 62,722
+at 3 and 68,179 at 4, ten macros included, so LANES is 2 and the block is one
+chunk per 12 cycles in the transform. The sizes below replace the plan's
+estimates. Each unit was synthesized alone at the slow corner, so the column
+adds up to more than the whole.
+
+=================  ========  ===================
+Unit               Estimate  Synthesized (cells)
+=================  ========  ===================
+cmd_ingress        3,500     5,540
+config_regs        5,000     3,760
+bounds_xform       21,000    12,419 at 2 lanes
+screen_project     8,000     10,194
+owner_test         2,500     1,764
+state_tracker      9,000     12,419
+chunk_assembler,   4,000     6,748
+out_queue (4)
+issue_ctrl,        1,500     2,915
+retire_window
+d2d_link           4,500     4,842
+Whole block        59,000    57,768
+=================  ========  ===================
+
+Most of the difference is flops, about 16,700 in all. The kit's flops have
+only an inverted output, which costs an inverter each, and the pipeline
+registers of the transform, the projection and the tracker were
+underestimated.
 
 Bounds transform and projection
 -------------------------------
@@ -110,9 +135,10 @@ Throughput
   A chunk takes 24 multiply-adds, so LANES lanes give one chunk per
   ceil(24 / LANES) cycles, 8 at 3 lanes. Each row is a chain of three
   dependent multiply-adds, so the sequencer interleaves the rows of
-  consecutive chunks to keep every lane busy. The locked goal is one chunk per
-  ceil(25 / LANES) cycles, 9 at 3 lanes. Every other unit sustains one chunk
-  per 6 cycles on the workload, so the lanes remain the limit at 4 lanes too.
+  consecutive chunks to keep every lane busy. The goal is one chunk per
+  ceil(25 / LANES) cycles, 13 at the chosen 2 lanes (9 at 3 lanes, as the
+  locked limit states). Every other unit must sustain one chunk per 6 cycles
+  on the workload, so that the lanes remain the limit at 4 lanes too.
 
 State tracker
 -------------
