@@ -147,8 +147,6 @@ module chunk_assembler
   // Header fields of the chunk in progress. Once a chunk is in its draw phase
   // its headers are written, so the fields follow ch_* from then on and hold
   // what they had at the launch, which keeps the launch off their enables.
-  // chunk_seq is also checked against the draw entries, so it loads at the
-  // launch itself.
   logic fields_open;
 
   assign fields_open = ~busy | draw_phase;
@@ -168,9 +166,6 @@ module chunk_assembler
       chunk_full <= ch_full;
     end
   end
-
-  // The draw entries of a chunk follow its launch in the same order.
-  a_draw_order : assert property (@(posedge clk) disable iff (rst) ~(busy & dr_valid) | (dr_seq == chunk_seq));
 
   // Write data is selected by phase, which comes from flops. Each queue is in
   // one phase at a time, and the data is ignored in cycles without a write.

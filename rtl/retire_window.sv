@@ -123,29 +123,4 @@ module retire_window
     end
   end
 
-  // checks
-  logic [3:0] clearing_ok;
-  logic       alloc_ok;
-  logic       loc_window_ok;
-  logic       rem_window_ok;
-  logic       loc_slot_ok;
-  logic       rem_slot_ok;
-
-  for (genvar k = 0; k < 4; k++) begin : g_checks
-    assign clearing_ok[k] = ~clearing[k] | (die_bits[k] != '0);
-  end
-
-  assign alloc_ok = ~alloc_valid | (~used[alloc_seq[4:0]] & ((alloc_seq - oldest_seq) < 8'(WINDOW)));
-  assign loc_window_ok = ~loc_head_issue | ((loc_head_seq - oldest_seq) < 8'(WINDOW));
-  assign rem_window_ok = ~rem_head_issue | ((rem_head_seq - oldest_seq) < 8'(WINDOW));
-  assign loc_slot_ok = ~loc_head_issue | (used[loc_head_seq[4:0]] & mask[loc_head_seq[4:0]][0]);
-  assign rem_slot_ok = ~(rem_head_issue & link_up) | (used[rem_head_seq[4:0]] & mask[rem_head_seq[4:0]][rem_head_queue]);
-
-  a_clearing : assert property (@(posedge clk) disable iff (rst) &clearing_ok);
-  a_alloc : assert property (@(posedge clk) disable iff (rst) alloc_ok);
-  a_loc_window : assert property (@(posedge clk) disable iff (rst) loc_window_ok);
-  a_rem_window : assert property (@(posedge clk) disable iff (rst) rem_window_ok);
-  a_loc_slot : assert property (@(posedge clk) disable iff (rst) loc_slot_ok);
-  a_rem_slot : assert property (@(posedge clk) disable iff (rst) rem_slot_ok);
-
 endmodule

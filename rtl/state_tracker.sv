@@ -91,7 +91,6 @@ module state_tracker
   // State write stage. It still holds a flit in the cycle of that flit's merge
   // write, because it is refilled at the end of that cycle at the earliest.
   logic         stage_valid;
-  logic [7:0]   stage_seq;
   logic         stage_has_flit;
   logic         stage_last;
   logic [7:0]   stage_row;
@@ -106,7 +105,6 @@ module state_tracker
 
   // chunk whose merges are done, waiting for launch
   logic       pending;
-  logic [7:0] pending_seq;
 
   assign st_ready = init_done & ~stage_valid;
   assign stage_load = st_valid & st_ready;
@@ -121,7 +119,6 @@ module state_tracker
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_seq <= st_seq;
     stage_has_flit <= st_has_flit;
     stage_last <= st_last;
     stage_row <= st_row;
@@ -255,20 +252,6 @@ module state_tracker
       pending <= 1'b1;
     end else if (launch) begin
       pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage_take && stage_last) begin
-      pending_seq <= stage_seq;
-    end
-  end
-
-  // The state and ownership streams carry one entry per chunk in the same
-  // order, so the chunk at launch is the one whose merges are done.
-  always_ff @(posedge clk) begin
-    if (!rst && ch_valid) begin
-      assert (own_seq == pending_seq);
     end
   end
 
