@@ -1,0 +1,21 @@
+// Behavioural model of the kit's clock gate cell for simulation. The kit's own
+// Verilog drives its function through specify-block delayed copies of the
+// pins, which Verilator leaves undriven.
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
