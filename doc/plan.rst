@@ -165,6 +165,12 @@ Merge rule
   C, and die 1 draws chunk 2 with chunk 3's state. The pipeline model
   (:doc:`models`) finds this case with the rule removed.
 
+Master port order
+  A merge takes the master's port before a walk read in the same cycle. A
+  walk counts as being at row p + 1 from the cycle in which it reads row p,
+  since the row's words are captured by then. At most one chunk waits between
+  its last merge and its launch.
+
 Single-cycle loops
   Two steps close in one cycle by architecture: macro read data, a 32-bit
   compare and the merge mux to the same macro's write port, in the master's

@@ -50,3 +50,20 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(DESIGN_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(DESIGN_FLOW_DIR)/place_report.tcl
+
+# clock tree
+# The register tree is built of fast buffers with bounded skew and the
+# macros off it. clock_schedule.tcl then hangs them at the schedule's
+# arrival, re-reads the constraints and repairs setup and hold.
+export PRE_CTS_TCL            = $(DESIGN_FLOW_DIR)/clock_prepare.tcl
+export CTS_ARGS               = -buf_list {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/clock_schedule.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/route_global_report.tcl
+export POST_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/route_detail_report.tcl
+
+# finish
+export POST_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/final_summary.tcl
