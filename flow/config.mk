@@ -62,8 +62,10 @@ export POST_CTS_TCL           = $(DESIGN_FLOW_DIR)/clock_schedule.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # routing
+# On the routed wires route_schedule.tcl sets the macro branches again, since
+# the estimates before routing overprice the clock tree's wires.
 export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/route_global_report.tcl
-export POST_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/route_detail_report.tcl
+export POST_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/route_schedule.tcl
 
 # finish
 export POST_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/final_summary.tcl

@@ -1,0 +1,281 @@
+# Wimberley-DRR: synthesis, layout, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+ROOT := $(CURDIR)
+THREADS ?= 4
+export THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+CONFIG := signoff/wimberley_drr.toml
+
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/wimberley_drr.v
+
+FLOW_CONFIG ?= flow/config.mk
+FLOW_WORK ?= $(ROOT)/build/flow
+STAMPS := $(FLOW_WORK)/stamps
+RESULTS := $(FLOW_WORK)/results/asap7/wimberley_drr/base
+LOGS := $(FLOW_WORK)/logs/asap7/wimberley_drr/base
+REPORTS := $(FLOW_WORK)/reports/asap7/wimberley_drr/base
+PLACED_ODB := $(RESULTS)/3_place.odb
+PLACED_DEF := $(FLOW_WORK)/placed.def
+PLACED_NETLIST := $(FLOW_WORK)/placed.v
+
+.PHONY: views all synth floorplan globalplace place cts route finish layout placed check-placed \
+  check-floorplan check-floorplan-faults check-vt power-sources check-power-sources signoff-quick early crossings signoff ci clean FORCE
+FORCE:
+
+all: layout
+
+# content stamps
+# A stamp holds the hash of its inputs and is rewritten only when the hash
+# changes, so a stage runs again after a real change and never after a touch.
+quote = '$(subst ','\'',$(1))'
+
+define content_stamp
+	@mkdir -p $(@D)
+	@{ $(foreach file,$(1),sha256sum $(file);) echo $(call quote,$(2)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+include tools/tools.mk
+
+$(SYNTH_DIR)/inputs.hash: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+synth: $(SYNTH_NETLIST)
+
+# layout stages
+# A file of flow/ counts for the first stage whose hook names it, and for
+# every stage after that. Files that no hook names count from the floorplan.
+FLOW_STAGES := $(shell python3 scripts/flow_stages.py $(FLOW_CONFIG) 2>/dev/null)
+stage_files = $(foreach pair,$(join $(addsuffix :,$(filter-out flow/%,$(FLOW_STAGES))),$(filter flow/%,$(FLOW_STAGES))),\
+  $(if $(filter $(1):%,$(pair)),$(patsubst $(1):%,%,$(pair))))
+
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
+  DFFLQN*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+
+FLOW_SETTINGS := DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  PROJECT_ROOT=$(ROOT) FUNC_SDC=$(ROOT)/$(FUNC_SDC) SHIFT_SDC=$(ROOT)/$(SHIFT_SDC) \
+  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# The netlist and SDC are put in place here, and make is told that they are
+# up to date, so the flow never runs its own synthesis.
+FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(FLOW_SETTINGS) \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(sort $(FLOW_CONFIG) $(call stage_files,floorplan)),$(FLOW_SETTINGS))
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
+	$(call content_stamp,$< $(call stage_files,place))
+
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash FORCE
+	$(call content_stamp,$< $(call stage_files,cts))
+
+$(STAMPS)/route.hash: $(STAMPS)/cts.hash FORCE
+	$(call content_stamp,$< $(call stage_files,route))
+
+$(STAMPS)/finish.hash: $(STAMPS)/route.hash FORCE
+	$(call content_stamp,$< $(call stage_files,finish))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-6]_*
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) floorplan
+	touch $@
+
+$(STAMPS)/globalplace.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
+	rm -f $(RESULTS)/[3-6]_*
+	$(FLOW) 3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/globalplace.done
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/[4-6]_*
+	$(FLOW) place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
+	rm -f $(RESULTS)/[4-6]_*
+	$(FLOW) cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.hash
+	rm -f $(RESULTS)/[5-6]_*
+	$(FLOW) route
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/route.done $(STAMPS)/finish.hash
+	rm -f $(RESULTS)/6_*
+	$(FLOW) finish
+	touch $@
+
+floorplan globalplace place cts route finish: %: $(STAMPS)/%.done
+layout: finish
+
+# placed design as DEF and netlist
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place.done scripts/export_layout.tcl
+	LAYOUT_ODB=$(PLACED_ODB) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_NETLIST=$(PLACED_NETLIST) \
+	  $(ROUTER_BATCH) scripts/export_layout.tcl > $(FLOW_WORK)/export.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/export.log; exit 1; }
+
+placed: $(PLACED_DEF) $(PLACED_NETLIST)
+
+# constraints of both modes, macros and supplies of the placed design
+check-placed: $(STAMPS)/place.done
+	for mode in func shift; do \
+	  LAYOUT_ODB=$(PLACED_ODB) MODE_SDC=constraints/$$mode.sdc CHECK_LOG=$(FLOW_WORK)/check_$$mode.sdc.log \
+	    $(ROUTER_BATCH) scripts/check_placed.tcl > $(FLOW_WORK)/check_$$mode.log 2>&1 || true; \
+	  grep -E '^FAIL|^placed design' $(FLOW_WORK)/check_$$mode.log | head -40; \
+	done
+	grep -q '^placed design: pass' $(FLOW_WORK)/check_func.log
+	grep -q '^placed design: pass' $(FLOW_WORK)/check_shift.log
+
+# floorplan and scan targets of the placed design
+FLOORPLAN_CHECK = CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=$(FLOW_CONFIG) \
+  CHECK_CHAINS=$(RESULTS)/scan_chains.txt
+
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the same check on copies of the placed design with planted faults
+check-floorplan-faults: $(PLACED_DEF)
+	tests/floorplan/run.sh $(PLACED_DEF) $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(FLOW_WORK)/floorplan_faults
+
+# threshold voltage shares of the placed netlist
+check-vt: $(PLACED_NETLIST)
+	python3 scripts/vt_share.py $(PLACED_NETLIST)
+
+# IR feed points
+# The top's M8 straps cross the block's M7 straps at the pitch and offset
+# that the plan gives under "Power grid".
+M8_PITCH := 21.6
+M8_OFFSET := 5.4
+SOURCES := signoff/wimberley_drr.sources.toml
+
+power-sources: $(PLACED_DEF)
+	python3 scripts/power_sources.py $(PLACED_DEF) $(M8_PITCH) $(M8_OFFSET) > $(SOURCES)
+
+check-power-sources: $(PLACED_DEF)
+	python3 scripts/power_sources.py $(PLACED_DEF) $(M8_PITCH) $(M8_OFFSET) > $(FLOW_WORK)/sources.toml
+	diff $(SOURCES) $(FLOW_WORK)/sources.toml
+
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# The Liberty views come from an SDC without the input drivers, which would
+# otherwise be counted into every arc of the model.
+VIEWS := build/views
+corner_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
+  $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
+
+views: $(STAMPS)/finish.done scripts/write_views.tcl
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/func_views.sdc
+	for corner in SS TT FF; do \
+	  case $$corner in SS) libs='$(call corner_liberty,SS)';; TT) libs='$(call corner_liberty,TT)';; \
+	    FF) libs='$(call corner_liberty,FF)';; esac; \
+	  VIEW_LIBERTY="$$libs" VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/func_views.sdc \
+	    LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef \
+	    VIEW_LIB=$(VIEWS)/wimberley_drr_$$corner.lib $$( [ $$corner = TT ] && echo VIEW_LEF=$(VIEWS)/wimberley_drr.lef ) \
+	    $(ROUTER_BATCH) scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/wimberley_drr.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/wimberley_drr.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/wimberley_drr.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+
+# project checks: scan shift, four-state reset, budgets
+# The scan shift and the budgets read the placed design unless SCAN_NETLIST,
+# BUDGET_DEF and BUDGET_NETLIST name the routed one.
+include tools/checks.mk
+
+.PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults
+
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
+
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS := $(RESULTS)/scan_chains.txt
+SCAN_DIR := build/scan
+
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(KIT_MODELS) \
+	  --out $(SCAN_DIR) > $(SCAN_DIR)/trace.log || { tail -5 $(SCAN_DIR)/trace.log; exit 1; }
+	tail -1 $(SCAN_DIR)/trace.log
+	$(SCAN_SIMULATE) -f $(SCAN_DIR)/run.f > $(SCAN_DIR)/sim.log 2>&1 || { tail -25 $(SCAN_DIR)/sim.log; exit 1; }
+	tail -1 $(SCAN_DIR)/sim.log
+	grep -q '^scan shift: pass' $(SCAN_DIR)/sim.log
+
+scan-shift-faults: $(SCAN_NETLIST)
+	SIMULATE='$(SCAN_SIMULATE)' tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(KIT_MODELS) $(SCAN_DIR)/faults
+
+XCHECK_DIR := build/xcheck
+XCHECK_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tests/xcheck/xcheck_tb.sv
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	$(XCHECK_SIMULATE) --top xcheck_tb $(XCHECK_SOURCES) > $(XCHECK_DIR)/sim.log 2>&1 \
+	  || { tail -25 $(XCHECK_DIR)/sim.log; exit 1; }
+	grep '^xcheck:' $(XCHECK_DIR)/sim.log
+	grep -q '^xcheck: pass' $(XCHECK_DIR)/sim.log
+
+xcheck-faults:
+	SIMULATE='$(XCHECK_SIMULATE)' tests/xcheck/run.sh $(XCHECK_DIR)/faults $(XCHECK_SOURCES)
+
+BUDGET_DEF ?= $(PLACED_DEF)
+BUDGET_NETLIST ?= $(PLACED_NETLIST)
+BUDGET_DIR := build/budgets
+BUDGET_INPUTS = $(RESULTS)/2_floorplan.def $(RESULTS)/1_2_yosys.v $(BUDGET_DEF) $(BUDGET_NETLIST) $(KIT_LEFS)
+
+budgets: $(BUDGET_DEF) $(BUDGET_NETLIST)
+	mkdir -p $(BUDGET_DIR)
+	python3 scripts/budgets.py --floorplan $(RESULTS)/2_floorplan.def --synth $(RESULTS)/1_2_yosys.v \
+	  --layout $(BUDGET_DEF) --netlist $(BUDGET_NETLIST) --lef-dir $(KIT_LEFS) | tee $(BUDGET_DIR)/budgets.txt
+
+budgets-faults: $(BUDGET_DEF) $(BUDGET_NETLIST)
+	tests/budgets/run.sh $(BUDGET_INPUTS) $(BUDGET_DIR)/faults
+
+# sign-off
+signoff-quick:
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
+
+early: $(PLACED_DEF)
+	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# the [[crossing]] entries against the placed netlist, before any routing
+crossings: $(PLACED_DEF)
+	signoff run -j $(THREADS) $(CONFIG) --only crossings -D layout=$(PLACED_DEF) --out build/signoff/crossings
+
+# The whole sign-off: the command on the routed design, then the project's
+# own checks on it. Every part runs, and any failure fails the target.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+FINAL_DEF := $(RESULTS)/6_final.def
+
+signoff: layout views
+	status=0; \
+	signoff run -j $(THREADS) $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
+
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR)

@@ -1,0 +1,45 @@
+# Ahead of the clock tree: clock muxes at their pins, macros off the tree
+
+source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
+
+# clock muxes
+# Placement leaves each clock mux near the middle of its loads, so the port's
+# wire to it ran across half the die and took about 190 ps of core_clk's
+# insertion. Each mux is moved next to its clock pin, and the tree then starts
+# there.
+set core [[block] getCoreArea]
+foreach port {core_clk d2d_clk} {
+  set term [[block] findBTerm $port]
+  set loads [[$term getNet] getITerms]
+  set muxes [lsort -unique [lmap pin $loads { [$pin getInst] getName }]]
+  if {[llength $muxes] != 1} {
+    error "$port drives [llength $muxes] cells, the clock tree expects its mux alone"
+  }
+  set mux [[lindex $loads 0] getInst]
+
+  set pin_box [$term getBBox]
+  set width [[$mux getMaster] getWidth]
+  set height [[$mux getMaster] getHeight]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - $height / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $mux setLocation $x $y
+  puts [format "clock mux %s of %s at %.2f %.2f um" [$mux getName] $port [to_microns $x] [to_microns $y]]
+}
+detailed_placement
+
+# macros off the tree
+# The tree is built for the registers alone. clock_schedule.tcl hangs each
+# macro back on it at the arrival that the skew schedule gives.
+set ::macro_clock_pins [dict create]
+dict for {role inst} [design_macros] {
+  set clock_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock"]
+  if {[llength $clock_pins] != 1} {
+    error "macro [$inst getName] has [llength $clock_pins] clock pins"
+  }
+  set pin [$inst findITerm [get_property [lindex $clock_pins 0] lib_pin_name]]
+  dict set ::macro_clock_pins $role [list [$inst getName] [[$pin getMTerm] getName] [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "macro clock pins off the tree: [dict size $::macro_clock_pins]"
