@@ -206,7 +206,12 @@ module bounds_xform
       coefficient = {decision_tag[l].row[1:0], decision_tag[l].step};
       extent_row = decision_tag[l].row[2];
       a_raw = matrix[slot_bank[slot]][coefficient];
-      b_raw = extent_row ? slot_extent[slot][decision_tag[l].step] : slot_center[slot][decision_tag[l].step];
+      // step counts 0 to 2, so the third operand also serves the unused code
+      case (decision_tag[l].step)
+        2'd0: b_raw = extent_row ? slot_extent[slot][0] : slot_center[slot][0];
+        2'd1: b_raw = extent_row ? slot_extent[slot][1] : slot_center[slot][1];
+        default: b_raw = extent_row ? slot_extent[slot][2] : slot_center[slot][2];
+      endcase
       lane_in_valid[l] = decision_valid[l];
       lane_in_a[l] = {a_raw[31] & ~extent_row, a_raw[30:0]};
       lane_in_b[l] = {b_raw[31] & ~extent_row, b_raw[30:0]};
