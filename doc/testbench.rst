@@ -102,11 +102,11 @@ Runs
 ==============  ==========================================================  =========  ==========================================
 Run             Stimulus and timing                                         Finding    Checks beyond the common ones
 ==============  ==========================================================  =========  ==========================================
-directed        model case ``directed`` (every flit format, matrix and      DR-1,      flit-exact against the model
-                map packets, S = 0, D = 0, S above 32, empty mask, all      DR-2,
+directed        model case ``directed`` (every flit format, matrix and      DR-1,      flit-exact against the model, the
+                map packets, S = 0, D = 0, S above 32, empty mask, all      DR-2,      backlog formed (below)
                 class, DR-2 boxes, one-word write first), then case         DR-4
-                ``backlog`` with loc_ready held low and no credits until
-                the stream stops or is taken whole
+                ``backlog`` with the outputs held (below), then case
+                ``arithmetic``
 random          model case ``random`` (300 chunks with configuration),                 flit-exact against the model
                 random cmd gaps, loc_ready, credit and token delays
 stalls          100 drawn chunks, then case ``random``, with loc_ready                 window lower bound, credits
@@ -122,17 +122,48 @@ core_reset      random start. core_rst_n alone with the crossing FIFO       DR-6
                 holding 0 to 8 flits, in each cycle of a probe's                       beyond the credits
                 crossing, and at random points of random traffic
 d2d_reset       random start. d2d_rst_n alone in each cycle of a probe's    DR-7       full header after the link reset, local
-                crossing, and at random points of random traffic                       traffic unbroken, chunks keep retiring
+                crossing, and at random points of random traffic, then                 traffic unbroken, chunks keep retiring,
+                for each remote die a link reset in a stream while that                cmd stops at the window
+                die keeps its tokens
 both_resets     random start. Both resets together or up to 2 ns apart                 as core_reset
                 in each cycle of a probe's crossing, and at random points
 clock_stop      random start. One clock stopped for the whole of a reset    DR-8       handshake outputs low during the reset
                 except its last 0 to 3 edges, either reset or both, then
-                a full reset and traffic
+                a full reset and traffic, then chunks with scan_mode high
+                and only scan_clk running
 ==============  ==========================================================  =========  ==========================================
 
 All eleven runs of ``tb/bench.json`` together take about 5 s in Verilator
 (build not counted). In the four-state simulator each run takes 1 to 3 s,
 compilation included.
+
+DR-1 backlog
+  The first chunk of case ``backlog`` carries 70 draw flits for one die, more
+  than its queue holds. The bench holds loc_ready low and returns no credit
+  until cmd has been stalled for 200 cycles. With every output held the router
+  takes 13 chunks before cmd stops, since the transform, projection and
+  ownership stages fill before the 16-entry chunk table does, so the table
+  never fills and the review's 16 buffered chunks cannot be reached. The run
+  fails unless cmd stops with at least 12 chunks taken, nothing sent and the
+  second matrix packet still outside. After that the outputs run only while
+  cmd has been stalled for 8 cycles, until the map packet is taken, and the run
+  fails unless the matrix and the map packet each reach cmd behind at least 10
+  chunks that have reached no die. The chunks' boxes change their output
+  header under the new matrix or the new map, so every die's flits, compared
+  with the model, show a chunk routed with the wrong configuration. A router
+  that loads the map without waiting fails this case.
+
+Window after a link reset
+  For each remote die in turn, chunks stream through a d2d reset while that
+  die keeps every token. cmd must stop (held, with nothing leaving, for 300
+  cycles) with the window check passing, which puts the stop exactly 32 chunks
+  past the first chunk that the die received after the link came up.
+
+Scan clock
+  With scan_mode high and scan_en low, core_clk and d2d_clk are held low and
+  scan_clk runs at 10 ns. The bench's core and adapter sides then both work on
+  scan_clk edges, and a generated stream must pass with every check, followed
+  by a stream on the functional clocks again.
 
 To hold the FIFO at n flits for DR-6, the adapter announces exactly n credits
 for one remote die and none for the others. The bench then stops d2d_clk,
@@ -155,3 +186,6 @@ What the bench does not check
   be seen, and a spare token would then retire it.
 - Chunks with a configuration are checked against the model's flits only, so
   streams drawn by the bench carry no configuration.
+- The arbitration between the state and the draw reads of the ingress SRAM
+  changes only the cycles in which flits leave, which the specification does
+  not fix, so no check sees it.

@@ -12,8 +12,9 @@ import tempfile
 import fp32
 from scenes import (bits_of, box_bits, column_map, log_uniform, matrix_bits, multiply,
                     orthographic, perspective, quadrant_map, random_map, rotation, view)
-from wdrr_model import (DIES, ROWS, Router, bounds_flit, chunk_header, map_packet,
-                        matrix_packet, state_flit, write_hex, write_results)
+from wdrr_model import (DIES, ROWS, SCREEN_SCALE, SUPERTILE_SIZE, SUPERTILES, Router,
+                        bounds_flit, chunk_header, map_packet, matrix_packet, route, state_flit,
+                        write_hex, write_results)
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
                                "cases")
@@ -40,6 +41,9 @@ class Stream:
 
     def matrix(self, rows, near):
         self.flits.extend(matrix_packet(matrix_bits(rows), bits_of(near)))
+
+    def matrix_words(self, words, near):
+        self.flits.extend(matrix_packet(words, near))
 
     def map(self, owner_map):
         self.flits.extend(map_packet(owner_map))
@@ -174,27 +178,194 @@ def directed():
 
 # DR-1
 
+QUEUE_DEPTH = 64
+BACKLOG = 16
+
+
+def backlog_box(rng, old, new):
+    """A box for one or two dies whose output header changes with the new matrix, the new
+    map or both, so a chunk routed with either new value cannot pass for one routed with
+    the old ones."""
+    while True:
+        box = quadrant_box(rng, rng.choice([1, 1, 2]))
+        reference = route_summary(old[0], old[1], box)
+        if all(route_summary(matrix, owner_map, box) != reference
+               for matrix, owner_map in ((new[0], old[1]), (old[0], new[1]), new)):
+            return box
+
+
+def route_summary(matrix, owner_map, box):
+    _, screen, die_mask = route(matrix_bits(matrix), bits_of(0.5), owner_map, box)
+    return die_mask, screen.x0, screen.x1, screen.y0, screen.y1
+
+
 def backlog():
     stream = Stream()
     rng = random.Random(11)
-    stream.matrix(orthographic(1.0), 0.5)
-    stream.map(quadrant_map())
+    old = (orthographic(1.0), quadrant_map())
+    mirrored = orthographic(1.0)
+    mirrored[0][0] = -1.0
+    new = (mirrored, quadrant_map((3, 2, 1, 0)))
+    stream.matrix(old[0], 0.5)
+    stream.map(old[1])
 
-    for n in range(16):
-        stream.chunk(quadrant_box(rng, 1 + (n % 3 == 2)),
+    # The first chunk has more draw flits than its queue holds, so while the
+    # outputs are held it stops the assembler, and the chunks behind it wait
+    # inside the router until cmd stops.
+    stream.chunk(backlog_box(rng, old, new), [state_flit(rng.randrange(ROWS), 0b1111, [99] * 4)],
+                 draw_count=QUEUE_DEPTH + 6)
+    for n in range(1, BACKLOG):
+        stream.chunk(backlog_box(rng, old, new),
                      [state_flit(rng.randrange(ROWS), 0b1111, [n, n, n, n])], draw_count=1)
 
     # chunk 16 must still use the old matrix and map
-    stream.chunk(ndc_box(-0.6, -0.5, 0.5, 0.6), [state_flit(16, 0b0001, [16, 0, 0, 0])],
+    stream.chunk(backlog_box(rng, old, new), [state_flit(16, 0b0001, [16, 0, 0, 0])],
                  draw_count=1)
-    mirrored = orthographic(1.0)
-    mirrored[0][0] = -1.0
-    stream.matrix(mirrored, 0.5)
-    stream.map(quadrant_map((3, 2, 1, 0)))
+    stream.matrix(new[0], 0.5)
+    stream.map(new[1])
 
-    for n in range(4):
-        stream.chunk(ndc_box(-0.6, -0.5, 0.5, 0.6), [state_flit(17 + n, 0b0001, [n, 0, 0, 0])],
+    for n in range(6):
+        stream.chunk(backlog_box(rng, new, old), [state_flit(17 + n, 0b0001, [n, 0, 0, 0])],
                      draw_count=1)
+    return stream
+
+
+# arithmetic
+
+def short_value(rng):
+    """A value with a short significand, so that products are exact."""
+    return rng.choice([-1, 1]) * rng.choice([0.25, 0.375, 0.5, 0.75, 1.0, 1.25, 1.5, 2.0, 3.0])
+
+
+def any_value(rng):
+    """FP32 bits over the whole range, with full, empty and single-bit significands."""
+    exponent = rng.choice([rng.randrange(1, 255), rng.randrange(110, 145), rng.randrange(1, 8),
+                           rng.randrange(248, 255)])
+    significand = rng.choice([rng.getrandbits(23), rng.getrandbits(23), 0x7FFFFF, 0,
+                              1 << rng.randrange(23)])
+    return (rng.getrandbits(1) << 31) | (exponent << 23) | significand
+
+
+def carry_operand(rng, coefficient):
+    """A 24-bit significand whose product with the odd coefficient has its low 22 bits
+    all ones from a random bit up."""
+    low = (1 << 22) - (1 << rng.randrange(8))
+    operand = low * pow(coefficient, -1, 1 << 22) % (1 << 22)
+    return operand | (rng.getrandbits(1) << 22) | (1 << 23)
+
+
+def carry_out_pair(rng):
+    """Two significands whose product has 24 ones above its rounding bit and a set rounding
+    bit, so that rounding carries into the next power of two."""
+    while True:
+        coefficient = rng.randrange(1 << 23, 1 << 24)
+        operand = ((1 << 47) - 1) // coefficient
+        product = coefficient * operand
+        if operand >= 1 << 23 and product >> 23 == 0xFFFFFF and product >> 22 & 1:
+            return coefficient, operand
+
+
+def edge_search(matrix, near, box, axis, edge, target, negative):
+    """Center on the axis, of the given sign and the least magnitude, at which the
+    fixed-point edge passes target: reaches it upward for a positive center, falls below
+    it for a negative one. The edge moves with the magnitude, so the search runs on the
+    FP32 bits."""
+    sign = fp32.SIGN_BIT if negative else 0
+
+    def passed(magnitude):
+        trial = list(box)
+        trial[axis] = sign | magnitude
+        _, screen, _ = route(matrix, near, [0] * SUPERTILES ** 2, trial)
+        fixed = screen.edges[2 * axis + edge]
+        return fixed < target if negative else fixed >= target
+
+    low, high = 0x3A800000, 0x42C80000
+    assert not passed(low) and passed(high)
+    while high - low > 1:
+        middle = (low + high) // 2
+        if passed(middle):
+            high = middle
+        else:
+            low = middle
+    return sign | high
+
+
+def arithmetic():
+    stream = Stream()
+    rng = random.Random(41)
+    near = bits_of(0.5)
+
+    # Short significands make every product exact, so any error below the
+    # rounding position shows in the bounds, which z_lo and z_hi carry.
+    for _ in range(12):
+        rows = [[short_value(rng) for _ in range(4)] for _ in range(4)]
+        stream.matrix(rows, 0.5)
+        for _ in range(4):
+            center = [rng.randrange(-24, 25) / 8 for _ in range(3)]
+            extent = [rng.randrange(0, 17) / 8 for _ in range(3)]
+            stream.chunk(box_bits(center, extent))
+
+    # whole-range values: overflow, flush to zero, long carries
+    for _ in range(12):
+        stream.matrix_words([any_value(rng) for _ in range(16)], any_value(rng) & 0x7FFFFFFF)
+        for _ in range(4):
+            stream.chunk([any_value(rng) for _ in range(6)])
+    stream.matrix_words([0x3FFFFFFF] * 16, near)
+    stream.chunk([0x3F800001] * 3 + [0x3F800001] * 3)
+
+    # Products whose bits under the rounding position are ones from a low bit
+    # up, so that a carry runs all the way into the rounding bit. The z row
+    # has one such coefficient, so its bounds show the product itself.
+    for n in range(24):
+        column = n % 3
+        coefficient = (rng.getrandbits(22) << 1) | 1 | (1 << 23)
+        words = matrix_bits(orthographic(1.0))
+        words[8:12] = [0, 0, 0, 0]
+        words[8 + column] = (rng.getrandbits(1) << 31) | (127 << 23) | (coefficient & 0x7FFFFF)
+        stream.matrix_words(words, near)
+        for _ in range(2):
+            box = box_bits([0.01, 0.01, 0.0], [0.001, 0.001, 0.0])
+            for position in (column, 3 + column):
+                operand = carry_operand(rng, coefficient)
+                box[position] = ((rng.getrandbits(1) << 31) | (rng.randrange(120, 135) << 23)
+                                 | (operand & 0x7FFFFF))
+            stream.chunk(box)
+
+    # products that round up into the next power of two
+    for column in range(3):
+        coefficient, operand = carry_out_pair(rng)
+        words = matrix_bits(orthographic(1.0))
+        words[8:12] = [0, 0, 0, 0]
+        words[8 + column] = (127 << 23) | (coefficient & 0x7FFFFF)
+        stream.matrix_words(words, near)
+        box = box_bits([0.01, 0.01, 0.0], [0.001, 0.001, 0.0])
+        box[column] = (126 << 23) | (operand & 0x7FFFFF)
+        box[3 + column] = (124 << 23) | (operand & 0x7FFFFF)
+        stream.chunk(box)
+
+    # Each edge is placed on a supertile boundary, at the first value that
+    # passes it and at the value before, so that the reciprocal of either w
+    # bound must be exact to its last bit for the chunk to keep its tiles.
+    # Powers of two give the reciprocal's special case, and a depth term
+    # in the w row sets the two w bounds apart.
+    for n in range(24):
+        if n < 6:
+            w, depth = 2.0 ** n, 0.0
+        else:
+            w, depth = rng.uniform(1.0, 60.0), rng.uniform(0.05, 0.3)
+        rows = orthographic(1.0, w)
+        rows[3][2] = depth
+        words = matrix_bits(rows)
+        stream.matrix(rows, 0.5)
+        negative = n % 2 == 1
+        tile = rng.randrange(1, 8) if negative else rng.randrange(9, 16)
+        target = tile * SUPERTILE_SIZE - SCREEN_SCALE
+        for axis, edge in ((0, 1), (0, 0), (1, 1), (1, 0)):
+            box = box_bits([0.01 * w, 0.01 * w, 0.0], [0.001 * w * edge, 0.001 * w * edge, w])
+            value = edge_search(words, near, box, axis, edge, target, negative)
+            for trial in (value, value - 1):
+                box[axis] = trial
+                stream.chunk(list(box))
     return stream
 
 
@@ -309,8 +480,8 @@ def workload(chunk_count=300, seed=31):
     return stream
 
 
-CASES = {"directed": directed, "backlog": backlog, "random": random_traffic,
-         "workload": workload}
+CASES = {"directed": directed, "backlog": backlog, "arithmetic": arithmetic,
+         "random": random_traffic, "workload": workload}
 
 
 def run(stream, die_id):

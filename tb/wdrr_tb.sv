@@ -14,6 +14,11 @@ module wdrr_tb;
   localparam int ADAPTER_DEPTH = 64;
   localparam int TOKEN_QUEUE = 1024;
   localparam int MAX_REPORTS = 25;
+  // With every output held the router takes 13 chunks before cmd stops,
+  // because its transform, projection and ownership stages fill before the
+  // 16-entry chunk table does. The backlog case must come close to that.
+  localparam int BACKLOG_HELD = 12;
+  localparam int BACKLOG_BEHIND = 10;
 
   // run selection
   string test_name;
@@ -41,14 +46,19 @@ module wdrr_tb;
   logic [255:0] d2d_data;
   logic [3:0]   d2d_credit = 4'd0;
   logic [3:0]   d2d_token = 4'd0;
-  logic         scan_clk = 1'b0;
   logic         scan_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [31:0]  scan_in = '0;
   logic [31:0]  scan_out;
 
+  // With scan_mode high, scan_clk alone clocks both domains, so the
+  // functional clock pins are held low and scan_clk follows the bench's core clock.
+  wire          core_clk_pin = core_clk & ~scan_mode;
+  wire          d2d_clk_pin = d2d_clk & ~scan_mode;
+  wire          scan_clk = core_clk & scan_mode;
+
   wimberley_drr dut (
-    .core_clk    (core_clk),
+    .core_clk    (core_clk_pin),
     .core_rst_n  (core_rst_n),
     .die_id      (die_id),
     .cmd_valid   (cmd_valid),
@@ -58,7 +68,7 @@ module wdrr_tb;
     .loc_ready   (loc_ready),
     .loc_data    (loc_data),
     .loc_token   (loc_token),
-    .d2d_clk     (d2d_clk),
+    .d2d_clk     (d2d_clk_pin),
     .d2d_rst_n   (d2d_rst_n),
     .d2d_link_up (d2d_link_up),
     .d2d_valid   (d2d_valid),
@@ -166,6 +176,7 @@ module wdrr_tb;
   bit garbage;
   bit loc_hold;
   bit credit_hold_all;
+  int token_hold_die;
 
   // command stream
   logic [255:0] stream [MAX_FLITS];
@@ -192,6 +203,12 @@ module wdrr_tb;
   int owed_count [MAX_CHUNKS];
   bit owed [4][MAX_CHUNKS];
   int owed_low;
+
+  // configuration packets of the epoch, and the chunks still inside the router when each arrived
+  int matrix_packets;
+  int map_packets;
+  int waiting_at_matrix;
+  int waiting_at_map;
 
   // state and draw flits of the epoch
   logic [7:0] state_row [MAX_STATE];
@@ -647,6 +664,17 @@ module wdrr_tb;
     return value[30:23] == 8'hFF;
   endfunction
 
+  // chunks whose header has reached no die yet
+  function automatic int chunks_not_left();
+    int count = 0;
+    for (int m = 0; m < chunks_accepted; m++) begin
+      if (chunk_header_time[m] < 0.0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void parse_flit(logic [255:0] flit);
     int chunk;
     case (parse_phase)
@@ -681,6 +709,13 @@ module wdrr_tb;
           end
         end else if (flit[3:0] == 4'd2 || flit[3:0] == 4'd3) begin
           config_zero = 1'b0;
+          if (flit[3:0] == 4'd2) begin
+            matrix_packets++;
+            waiting_at_matrix = chunks_not_left();
+          end else begin
+            map_packets++;
+            waiting_at_map = chunks_not_left();
+          end
           parse_left = 2;
           parse_phase = PARSE_CONFIG;
         end
@@ -757,6 +792,10 @@ module wdrr_tb;
     config_zero = 1'b1;
     parse_phase = PARSE_HEADER;
     owed_low = 0;
+    matrix_packets = 0;
+    map_packets = 0;
+    waiting_at_matrix = 0;
+    waiting_at_map = 0;
     stream_len = 0;
     stream_pos = 0;
     stream_limit = 0;
@@ -988,7 +1027,8 @@ module wdrr_tb;
       end
 
       // tokens in receive order
-      if (link_seen && token_head[d] != token_tail[d] && token_due[d][token_head[d] % TOKEN_QUEUE] <= d2d_cycle) begin
+      if (link_seen && d != token_hold_die && token_head[d] != token_tail[d] &&
+          token_due[d][token_head[d] % TOKEN_QUEUE] <= d2d_cycle) begin
         token_next[d] = 1'b1;
         owed_clear(d, token_chunk[d][token_head[d] % TOKEN_QUEUE]);
         token_head[d]++;
@@ -1009,14 +1049,21 @@ module wdrr_tb;
     d2d_token <= token_next;
   endfunction
 
+  // In scan mode the adapter side runs on the same edges as the core side.
   always @(posedge core_clk) begin
     core_cycle++;
     core_edge();
+    if (scan_mode) begin
+      d2d_cycle++;
+      d2d_edge();
+    end
   end
 
   always @(posedge d2d_clk) begin
-    d2d_cycle++;
-    d2d_edge();
+    if (!scan_mode) begin
+      d2d_cycle++;
+      d2d_edge();
+    end
   end
 
   // Handshake outputs are gated by the reset pins themselves, so they are
@@ -1597,6 +1644,61 @@ module wdrr_tb;
     finish_phase(6000, $sformatf("clock stop %0d/%0d", which, edges));
   endtask
 
+  // Chunks stream through a link reset while one remote die keeps every
+  // token, so cmd must stop once a chunk is 32 past the oldest one that this
+  // die received after the link came up.
+  task automatic window_after_link_reset(int die);
+    int stopped = 0;
+    longint start;
+    wait_link_ready();
+    append_random_chunks(8);
+    wait_core(30 + random_below(30));
+    token_hold_die = die;
+    #(0.05 + 0.7 * random_below(100) / 100.0);
+    assert_resets(1'b0, 1'b1, 1'b0);
+    append_random_chunks(70);
+    hold_minimum();
+    release_resets();
+    // stopped means cmd held and nothing leaving, since the full state for
+    // the remote dies after the link reset takes a while
+    start = core_cycle;
+    while (stopped < 300 && stream_pos < stream_limit && core_cycle - start < 20000) begin
+      longint flits_before = flits_out;
+      @(posedge core_clk);
+      stopped = (cmd_valid && cmd_ready !== 1'b1 && flits_out == flits_before) ? stopped + 1 : 0;
+    end
+    $display("[%0.3f ns] window: stream held %0d cycles at chunk %0d with the tokens of die %0d held",
+             $realtime, stopped, chunks_accepted, die);
+    if (stopped < 300) begin
+      fail($sformatf("window: cmd did not stop while die %0d held its tokens", die));
+    end
+    token_hold_die = -1;
+    finish_phase(20000, "window after a link reset");
+  endtask
+
+  task automatic wait_clocks_low();
+    while (core_clk || d2d_clk) begin
+      #0.01;
+    end
+  endtask
+
+  // Scan mode with scan_en low: scan_clk at the tester's 10 ns clocks both
+  // domains while the functional clock pins stay low, and chunks pass as before.
+  task automatic scan_clock_phase();
+    real functional_period = core_period;
+    wait_link_ready();
+    wait_clocks_low();
+    scan_mode = 1'b1;
+    core_period = 10.0;
+    append_random_chunks(12);
+    finish_phase(3000, "scan clock");
+    wait_clocks_low();
+    scan_mode = 1'b0;
+    core_period = functional_period;
+    append_random_chunks(6);
+    finish_phase(3000, "functional clocks after scan clock");
+  endtask
+
   // runs
 
   // knob overrides for diagnosis
@@ -1634,7 +1736,10 @@ module wdrr_tb;
     set_knobs_random();
     run_case("directed", 20000);
 
-    // DR-1: outputs held until the stream stops at the full chunk table or is all taken
+    // DR-1: the outputs are held until the stream stops behind the backlog.
+    // After that they run only while cmd is stalled, until the map packet is
+    // in, so the matrix and map packets arrive behind as many chunks as the
+    // router holds.
     assert_resets(1'b1, 1'b1, 1'b0);
     start_case_stream("backlog");
     loc_hold = 1'b1;
@@ -1644,16 +1749,49 @@ module wdrr_tb;
     begin
       int stopped = 0;
       longint start = core_cycle;
+      longint flits_before = flits_out;
       while (stopped < 200 && stream_pos < stream_limit && core_cycle - start < 20000) begin
         @(posedge core_clk);
         stopped = (stream_pos > 0 && cmd_valid && cmd_ready !== 1'b1) ? stopped + 1 : 0;
       end
-      $display("[%0.3f ns] backlog: stream %s after %0d flits", $realtime,
-               (stopped >= 200) ? "stopped" : "did not stop", stream_pos);
+      $display("[%0.3f ns] backlog: stream held %0d cycles after %0d flits, %0d chunks in, %0d matrix packets",
+               $realtime, stopped, stream_pos, chunks_accepted, matrix_packets);
+      if (stopped < 200) begin
+        fail("backlog: cmd_ready did not stay low behind the held outputs");
+      end
+      if (chunks_accepted < BACKLOG_HELD || matrix_packets != 1) begin
+        fail($sformatf("backlog: stream stopped with %0d chunks and %0d matrix packets in, expected %0d chunks before the second matrix packet",
+                       chunks_accepted, matrix_packets, BACKLOG_HELD));
+      end
+      if (flits_out != flits_before) begin
+        fail("backlog: flits left while the outputs were held");
+      end
+
+      start = core_cycle;
+      stopped = 0;
+      while (map_packets < 2 && stream_pos < stream_limit && core_cycle - start < 20000) begin
+        @(posedge core_clk);
+        stopped = (cmd_valid && cmd_ready !== 1'b1) ? stopped + 1 : 0;
+        loc_hold = stopped < 8;
+        credit_hold_all = stopped < 8;
+      end
+      $display("[%0.3f ns] backlog: matrix packet behind %0d chunks not yet sent, map packet behind %0d",
+               $realtime, waiting_at_matrix, waiting_at_map);
+      if (waiting_at_matrix < BACKLOG_BEHIND || waiting_at_map < BACKLOG_BEHIND) begin
+        fail($sformatf("backlog: configuration arrived behind %0d and %0d unsent chunks, expected %0d",
+                       waiting_at_matrix, waiting_at_map, BACKLOG_BEHIND));
+      end
     end
     loc_hold = 1'b0;
     credit_hold_all = 1'b0;
     finish_phase(20000, "backlog");
+
+    // FP32 corner cases and edges on supertile boundaries
+    assert_resets(1'b1, 1'b1, 1'b0);
+    start_case_stream("arithmetic");
+    hold_minimum();
+    release_resets();
+    finish_phase(20000, "arithmetic");
   endtask
 
   task automatic run_stalls();
@@ -1729,6 +1867,9 @@ module wdrr_tb;
     set_knobs_random();
     garbage = 1'b1;
     mid_traffic_resets(1'b0, 1'b1, 4, "d2d reset mid-traffic");
+    for (int k = 1; k < 4; k++) begin
+      window_after_link_reset((int'(die_id) + k) % 4);
+    end
   endtask
 
   task automatic run_both_resets();
@@ -1752,6 +1893,7 @@ module wdrr_tb;
       wait_core(20 + random_below(60));
       clock_stop_event(i % 2, (i / 2) % 4, (i % 3) != 1, (i % 3) != 0);
     end
+    scan_clock_phase();
   endtask
 
   // bench state from any start
@@ -1775,6 +1917,10 @@ module wdrr_tb;
     parse_chunk = 0;
     config_zero = 1'b1;
     owed_low = 0;
+    matrix_packets = 0;
+    map_packets = 0;
+    waiting_at_matrix = 0;
+    waiting_at_map = 0;
     tag_serial = 0;
     link_seen = 1'b0;
     link_fall_count = 0;
@@ -1789,6 +1935,7 @@ module wdrr_tb;
     loc_stall_until = 0;
     loc_hold = 1'b0;
     credit_hold_all = 1'b0;
+    token_hold_die = -1;
     adapter_ignore = 1'b0;
     probe_tag = 32'hFFFFFFFF;
     probe_accept_time = -1.0;
