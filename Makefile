@@ -252,7 +252,7 @@ budgets-faults: $(BUDGET_DEF) $(BUDGET_NETLIST)
 
 # sign-off
 signoff-quick:
-	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants --out build/signoff/quick
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/quick
 
 early: $(PLACED_DEF)
 	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early

@@ -38,6 +38,8 @@ step placed-checks make --no-print-directory check-placed
 step vt-share make --no-print-directory check-vt
 step floorplan-checks make --no-print-directory check-floorplan
 step floorplan-check-faults make --no-print-directory check-floorplan-faults
+step scan-shift make --no-print-directory scan-shift
+step four-state make --no-print-directory xcheck
 step power-sources make --no-print-directory check-power-sources
 step equivalence make --no-print-directory equivalence
 step early-sign-off make --no-print-directory early

@@ -80,3 +80,24 @@ reason = "asynchronous reset pins, each synchronized in both domains"
 [power]
 mode = "func"
 workload = "test=workload,seed=1"
+
+# coverage: branches that no input reaches
+[[coverage.exclude]]
+module = "cmd_ingress"
+text = ["default: begin"]
+reason = "parse_state holds one of its six named codes from reset on; the default arm only leaves the two unused codes"
+
+[[coverage.exclude]]
+module = "fp32_add"
+text = ["default: increment = 1'b0;"]
+reason = "every instance gets round_mode 0, 1 or 2 (constants, or a choice of nearest and up), never 3"
+
+[[coverage.exclude]]
+module = "fp32_add"
+text = ["if ((round_mode == ROUND_NEAREST) | away_from_zero) begin"]
+reason = "an overflow rounded toward zero needs a negative sum rounded up or a positive one rounded down, and the sums rounded up (half-extents, c + H) and down (c - H) only add non-negative terms to their own sign"
+
+[[coverage.exclude]]
+module = "fp32_multiply"
+text = ["if (~round_up | away_from_zero) begin"]
+reason = "products rounded up are of absolute values, so a rounded-up product that overflows is positive and goes to infinity"
