@@ -338,11 +338,16 @@ puts "scan input buffers: $added"
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::hold_margin -verbose
+detailed_placement
+global_route -end_incremental
+global_connect
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verbose 1
 
 # The repair goes by estimates, which make short paths slower than routed
 # wires do, so the ends still short of the margin on extracted wires get a
 # buffer ahead of them, one at a time.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+global_route -start_incremental
 set mended 0
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $::hold_margin] {
