@@ -44,9 +44,9 @@ set north_y [snap_down [expr {$core_y1 - $state_height}] $::macro_grid_y]
 set x $core_x0
 foreach {role orient space_after} [list \
     shadow0 MY $::channel_width \
-    shadow1 R0 0 \
+    shadow1 R0 $::back_to_back_gap \
     master  MY $::channel_width \
-    shadow2 R0 0 \
+    shadow2 R0 $::back_to_back_gap \
     shadow3 MY $::channel_width] {
   set x [snap_up $x $::macro_grid_x]
   place_macro -macro_name [[dict get $macros $role] getName] -location [list $x $north_y] \
@@ -63,9 +63,9 @@ set south_y [snap_up [expr {$core_y0 + $::port_strip_height}] $::macro_grid_y]
 
 set x [expr {$core_x0 + $::channel_width}]
 foreach {role orient space_after} [list \
-    ingress R0 0 \
+    ingress R0 $::back_to_back_gap \
     queue0  MY $::channel_width \
-    queue1  R0 0 \
+    queue1  R0 $::back_to_back_gap \
     queue2  MY $::channel_width \
     queue3  R0 0] {
   set x [snap_up $x $::macro_grid_x]

@@ -13,6 +13,10 @@ set ::keepout_height_share [expr {1.0 / 3.0}]
 set ::channel_width 22.0
 set ::channel_tolerance 2.0
 set ::port_strip_height 8.0
+
+# Macros that stand back to back keep a gap of three grid steps. Abutted,
+# their obstructions left metal-spacing markers between them on M1 to M4.
+set ::back_to_back_gap 1.296
 set ::minimum_middle_band 20.0
 
 # Macro origins go on this grid so that rows, sites and the M4 and M5 tracks
