@@ -206,7 +206,7 @@ include tools/checks.mk
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
-BENCH_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
+BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
 
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
