@@ -31,7 +31,7 @@ PLACED_DEF := $(FLOW_WORK)/placed.def
 PLACED_NETLIST := $(FLOW_WORK)/placed.v
 
 .PHONY: views all synth floorplan globalplace place cts route finish layout placed check-placed \
-  check-floorplan check-floorplan-faults check-vt power-sources check-power-sources signoff-quick early crossings signoff ci clean FORCE
+  check-floorplan check-floorplan-faults check-clock check-vt power-sources check-power-sources signoff-quick early crossings signoff ci clean FORCE
 FORCE:
 
 all: layout
@@ -266,9 +266,14 @@ crossings: $(PLACED_DEF)
 FINAL_NETLIST := $(RESULTS)/6_final.v
 FINAL_DEF := $(RESULTS)/6_final.def
 
+# clock targets of the specification: insertion, skew and the skew schedule
+check-clock: $(FINAL_DEF)
+	CHECK_DEF=$(FINAL_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
+
 signoff: layout views
 	status=0; \
 	signoff run -j $(THREADS) $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST) || status=1; \
