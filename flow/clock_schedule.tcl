@@ -300,7 +300,7 @@ proc d2d_error {core_mean} {
 
 proc balance_d2d {} {
   set core_mean [mean_clock_arrival core_clk $::schedule_corner]
-  set mux [[lindex [[[[block] findBTerm d2d_clk] getNet] getITerms] 0] getInst]
+  set mux [clock_mux d2d]
   set root [[$mux findITerm Y] getNet]
   set db [ord::get_db]
 

@@ -173,7 +173,7 @@ proc retap_near {role core_mean} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set latest [expr {$core_mean + $::macro_offset - $::branch_cells}]
-  set mux [[lindex [[[[block] findBTerm core_clk] getNet] getITerms] 0] getInst]
+  set mux [clock_mux core]
   set best {}
   foreach net [tree_nets [[$mux findITerm Y] getNet]] {
     set driver [net_driver $net]

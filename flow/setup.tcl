@@ -123,6 +123,23 @@ proc design_macros {} {
   return $macros
 }
 
+# The kit cell that selects a functional clock or scan_clk at a tree's root,
+# found by its wrapper's instance name. After the tree is built the port's net
+# may drive buffers ahead of it, so the port's first load is not the mux.
+proc clock_mux {domain} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match "*u_${domain}_clock_mux*" [$inst getName]]
+        && [string match "AO22*" [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] clock muxes found for $domain"
+  }
+  return [lindex $found 0]
+}
+
 proc inst_box {inst} {
   set box [$inst getBBox]
   return [list [to_microns [$box xMin]] [to_microns [$box yMin]] \
