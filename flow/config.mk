@@ -68,4 +68,7 @@ export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/route_global_report.tcl
 export POST_DETAIL_ROUTE_TCL  = $(DESIGN_FLOW_DIR)/route_schedule.tcl
 
 # finish
+# eco_timing.tcl mends the last setup and hold misses of both modes on
+# extracted parasitics before the final database is written.
+export PRE_FINAL_REPORT_TCL   = $(DESIGN_FLOW_DIR)/eco_timing.tcl
 export POST_FINAL_REPORT_TCL  = $(DESIGN_FLOW_DIR)/final_summary.tcl
