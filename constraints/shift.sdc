@@ -22,7 +22,9 @@ set_case_analysis 1 [get_ports scan_en]
 # With SE at 1 the kit's SDFH loads the inverse of SI whatever D holds, so no
 # path into a D pin carries data in shift, between the two domains' flops or
 # inside one. Case analysis alone leaves these paths timed, because the cell
-# has an unconditional D check beside its conditional ones.
+# has an unconditional D check beside its conditional ones. The scan shift
+# simulation (make scan-shift) shifts a flush and a pattern through every
+# chain of the routed netlist, which shows that the flops take SI in shift.
 set_false_path -to [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
 
 # on-chip variation
