@@ -16,8 +16,8 @@ MODEL_FILES = [
 MACRO_MODELS = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv"]
 TESTBENCH = "tests/scan/scan_shift_tb.sv"
 SCAN_FLOP = re.compile(r"SDFH")
-BUFFER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_")
-INVERTER = re.compile(r"INV\w*_ASAP7_75t_")
+BUFFER = re.compile(r"(CK)?(BUF|HB)\w*_ASAP7_75t_")
+INVERTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_")
 
 
 def fail(message):
