@@ -51,3 +51,47 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not run
      - not run
      - :doc:`001_cell_count`
+   * - place-1
+     - 1e28205 (LANES 2)
+     - detailed placement
+     - 63,829
+     - 10,690
+     - +47.7 (ideal clocks)
+     - 0
+     - -12.7 (before the tree)
+     - 0.099 at global placement
+     - not run
+     - :doc:`002_placement`
+   * - route-0
+     - 1e28205 with the clock stages then in work
+     - routed, GDS
+     - 74,820
+     - 11,615
+     - +61 (openroad, extracted)
+     - 0
+     - -7.4 on 10 scan inputs
+     - 83 edges at global route
+     - 8
+     - :doc:`003_clock_and_route`
+   * - route-1
+     - 2b5fc7f (back-to-back gap)
+     - routed, GDS, full sign-off ``full1``
+     - 70,875
+     - 11,315
+     - -12.6 (sign-off, func SS)
+     - -18.1
+     - +7.2 func, +1.2 shift
+     - 65 edges at global route
+     - 0
+     - :doc:`004_first_signoff`
+   * - route-2
+     - fa23328 (macro taps below the muxes, timing ECO)
+     - routed, ECO, GDS, full sign-off ``full2``
+     - 70,445
+     - 11,289
+     - +47.1 (ECO summary)
+     - 0
+     - +7.8 func, -2.3 shift (ECO summary)
+     - 65 edges at global route
+     - 0
+     - :doc:`005_second_signoff`
