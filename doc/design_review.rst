@@ -138,9 +138,10 @@ Findings
      - high
      - A walk that has not started, including one for a chunk whose mask is
        not known, counts as being at row 0.
-     - The pipeline model finds the case with the rule removed; the
-       ``stalls`` run holds a walk at queue space while later chunks write the
-       same row.
+     - The pipeline model finds the case with the rule removed. The
+       ``random`` and ``stalls`` runs check every die's state against stream
+       order under queue stalls, but no directed bench case forces this exact
+       sequence yet.
    * - R2-3
      - After a d2d reset, chunks already queued are sent without the lost
        state, or, if flushed, never retire and stop the window.
@@ -149,7 +150,8 @@ Findings
        written, every remote mask bit is cleared, and the next chunk for the
        die carries the full state.
      - The link message model with the rule removed; bench run
-       ``d2d_reset``.
+       ``d2d_reset`` (full header after each link reset, and cmd stops exactly
+       32 chunks past a die that keeps its tokens).
    * - R2-4
      - A token for a chunk drawn before a d2d reset retires a newer chunk
        after the link comes back.
