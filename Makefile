@@ -284,3 +284,10 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR)
+
+# Murphi models of the link messages and the tracker pipeline, outside CI
+# (needs rumur from Debian's packages)
+.PHONY: model
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) --no-print-directory -C model/murphi all
