@@ -45,8 +45,13 @@ Verdict lines of the report::
   ERROR record       0 of 1 items passed, 0 s
   SIGNOFF FAIL wimberley_drr (not signed off): 27 passed; failed: record; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check fails only because ``runs/signoff.csv`` had no row yet. A
-run with ``--record`` wrote it. The goal is open as ``signoff/pending`` states:
+The record check failed only because ``runs/signoff.csv`` had no row yet. A
+second whole run on the same layout with ``--record`` (``build/signoff/full3``)
+wrote that file, which the sign-off command generates, and ended::
+
+  SIGNOFF OPEN wimberley_drr (not signed off): 27 passed; open: goals; not
+  applicable: frozen, antenna, rebuilt, levels, faults, record
+ The goal is open as ``signoff/pending`` states:
 the locked 9 cycles is the goal for three lanes, and the block has two.
 
 =====================================  ============  ============
