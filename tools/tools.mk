@@ -38,9 +38,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 
 # equivalence of the placed netlist with the RTL
 # The checker refuses paths through a link and inputs in its own folder, so
-# it runs in the real folder with its inputs one level down. Where the
-# reference holds an x of the RTL (a read past the end of an array), any value
-# of the netlist may stand for it, as the reference's findings ask.
+# it runs in the real folder with its inputs one level down. An x that the
+# reference finds in the RTL (a read past the end of an array) fails the
+# target, since the proof then needs golden_x: dont_care.
 EQUIV_DIR := build/equivalence
 
 $(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.hash
@@ -55,11 +55,11 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/in/ref.v tools/equi
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	python3 tools/drop_ports.py scan_out < $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
 	sed -e "s|@LIBS@|$(foreach lib,$(LIBERTY_FILES),'$(lib)',)|; s|,\]|]|" tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
-	if grep -q '^x ' $(EQUIV_DIR)/in/ref.findings; then \
+	if grep -q '^x \|can pass the end' $(EQUIV_DIR)/in/ref.findings; then \
 	  grep '^x \|can pass the end' $(EQUIV_DIR)/in/ref.findings; \
-	  echo "golden_x: dont_care, since the RTL leaves these values open"; \
-	  sed -i 's/^golden_x: free/golden_x: dont_care/' $(EQUIV_DIR)/job.yaml; \
+	  echo "the RTL leaves these values open"; exit 1; \
 	fi
+	grep -q '^golden_x: free' $(EQUIV_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_DIR)); \
 	  status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
 	  grep -v 'search is at work' run.log | tail -4; echo "equivalence exit $$status"; exit $$status
