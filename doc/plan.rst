@@ -319,9 +319,14 @@ Outline
   The core's area makes the starting utilization 54%, counting standard cells
   and macros over the core less the keep-out. The keep-out is a twelfth of the
   core, so the core area is (cells + macros) / 0.54 / (11/12). The macros are
-  5 x 16.72 x 84 um plus 5 x 33.25 x 46.8 um, 14,803 um2. The floorplan
-  script computes the outline from the synthesized cell area. At 6,500 um2 of
-  cells the core is about 245 x 175 um and the keep-out about 61 x 58 um.
+  5 x 16.72 x 84 um plus 5 x 33.25 x 46.8 um, 14,803 um2. The netlist at RTL
+  freeze has 9,143 um2 of cells, which gives 48,376 um2 of core. With an
+  aspect ratio of 1.4, snapped to the rows and sites, the core is 260.442 x
+  185.760 um, and with 1.08 um margins the die is 262.602 x 187.920 um
+  (49,348 um2). These dimensions are fixed in the floorplan settings, so a
+  later synthesis does not move the outline. The floorplan check holds the
+  die to them and reports the starting utilization of the netlist it places
+  (54.02% for the frozen netlist). The keep-out is 66.204 x 63.315 um.
 
 =============  ============================================  ====================================================
 Region         Place                                         Contents

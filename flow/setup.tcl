@@ -1,8 +1,8 @@
 # Wimberley-DRR layout plan, shared by the flow's hook scripts
 
 # outline
-set ::target_utilization 0.54
-set ::aspect_ratio 1.4
+set ::die_width 262.602
+set ::die_height 187.920
 set ::core_margin 1.08
 
 # The north-east corner is kept free for the die's PLL and process monitor.

@@ -18,6 +18,8 @@ foreach name {CHECK_DEF CHECK_NETLIST CHECK_CONFIG} {
 }
 
 # targets
+set die_width 262.602
+set die_height 187.920
 set target_utilization 54.0
 set utilization_tolerance 0.5
 set chain_limit 600
@@ -73,6 +75,13 @@ lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 puts [format "core %.3f x %.3f um, aspect %.3f" $core_width $core_height [expr {$core_width / $core_height}]]
+
+# fixed outline
+set die_size [format "%.3f x %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+puts "die $die_size um"
+if {$die_size ne [format "%.3f x %.3f" $die_width $die_height] || $die_x0 != 0 || $die_y0 != 0} {
+  fault [format "die is %s um at (%.3f, %.3f), fixed at %.3f x %.3f um" $die_size $die_x0 $die_y0 $die_width $die_height]
+}
 
 # keep-out
 # The planned corner is a quarter of the core width by a third of its height.
@@ -172,7 +181,8 @@ set keepout_in_core [expr {max(0.0, min($kx1, $core_x1) - max($kx0, $core_x0)) \
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height - $keepout_in_core)}]
 puts [format "starting utilization %.2f%%: %d cells of %.1f um2 and %d macros of %.1f um2" \
   $utilization $cell_count $cell_area [llength $macros] $macro_area]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# The outline is fixed, so a larger netlist only shows here.
+if {$utilization > $target_utilization + $utilization_tolerance} {
   fault [format "starting utilization is %.2f%%, planned %.1f%%" $utilization $target_utilization]
 }
 

@@ -1,5 +1,5 @@
 # Writes a copy of a placed DEF with one planted fault (FAULT): a cell in the
-# keep-out, a macro in R180, or a cmd pin on the east edge.
+# keep-out, a macro in R180, a cmd pin on the east edge, or a wider die.
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -35,6 +35,9 @@ switch $::env(FAULT) {
   pin_side {
     place_pin -pin_name cmd_valid -layer M4 -location [list [expr {[$die xMax] / 1000.0}] 30.012] \
       -pin_size {0.192 0.024} -force_to_die_boundary
+  }
+  die_size {
+    $block setDieArea [odb::new_Rect 0 0 [expr {[$die xMax] + 2160}] [$die yMax]]
   }
   default {
     error "unknown fault $::env(FAULT)"

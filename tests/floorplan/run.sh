@@ -24,7 +24,8 @@ if [ $? -ne 0 ]; then
   status=1
 fi
 
-for fault in keepout_cell:'lies in the keep-out' macro_orient:'is in R180' pin_side:'port cmd_valid is on the east side'; do
+for fault in keepout_cell:'lies in the keep-out' macro_orient:'is in R180' pin_side:'port cmd_valid is on the east side' \
+  die_size:'fixed at 262.602 x 187.920 um'; do
   name=${fault%%:*}
   expected=${fault#*:}
   GOOD_DEF=$good_def BAD_DEF=$work/$name.def FAULT=$name \
