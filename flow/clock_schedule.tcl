@@ -39,8 +39,8 @@ proc macro_arrival {name pin_name} {
 }
 
 # ungated tree
-# Macros hang only on nets that no clock gate drives, between the mux and the
-# clock gates, found by walking the tree's buffers from the root net.
+# Macros hang only on nets that no clock gate drives, below the two buffers
+# that the mux drives, found by walking the tree's buffers from its net.
 proc ungated_tree_nets {root} {
   set found {}
   set queue [list $root]
@@ -171,6 +171,7 @@ proc hang_macro {role name pin_name root_net target} {
   # before the target is taken.
   set candidates {}
   foreach tap [ungated_tree_nets $root_net] {
+    if {$tap eq $root_net} continue
     set driver [net_driver $tap]
     if {$driver eq "NULL"} continue
     set at [slow_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
@@ -269,6 +270,20 @@ proc trim_macros {} {
       $role $tap $master_name $error $target]
   }
 }
+
+# macro root
+# The mux drives the register tree's root buffer and one more buffer beside
+# it for the macro branches, and nothing else. Taps on the mux's own net
+# loaded it with 27 fF and added about 70 ps to every register's insertion.
+set mux [clock_mux core]
+lassign [$mux getLocation] mux_x mux_y
+set macro_root [new_clock_cell clock_schedule_macro_root BUFx24_ASAP7_75t_SL $mux_x $mux_y]
+set macro_root_net [new_clock_net clock_macro_root_net]
+[$macro_root findITerm A] connect [[$mux findITerm Y] getNet]
+[$macro_root findITerm Y] connect $macro_root_net
+set_dont_touch [get_cells clock_schedule_macro_root]
+detailed_placement
+estimate_parasitics -placement
 
 # register mean
 set ::register_mean [mean_clock_arrival core_clk $::schedule_corner]

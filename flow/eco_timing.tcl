@@ -18,14 +18,9 @@ proc eco_note {text} {
 }
 
 # parasitics
-# extract_parasitics does not reach the timer by itself: the SPEF it writes
-# is read back for each corner and, under a name, for the shift scenes.
+# The shift scenes read the same SPEF under a name of its own.
 proc read_extracted {name} {
-  set spef [file join $::env(RESULTS_DIR) 6_$name.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  set spef [read_routed_parasitics 6_$name]
   read_spef -name eco $spef
 }
 

@@ -2,11 +2,10 @@
 
 source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 
-# Estimates before routing price the clock tree's wires at three to four
-# times their extracted load, so the registers arrive about 100 ps sooner on
-# routed wires while the macro branches and the d2d chain, mostly cells,
-# change little. They are therefore set again here on extracted parasitics,
-# by the length of their delay chains and the cell of their last buffer.
+# The branches were set on estimates from the placement, which misjudge the
+# routed clock wires by tens of ps. They are therefore set again here on
+# extracted parasitics, by the length of their delay chains and the cell of
+# their last buffer.
 set ::macro_offset -80.0
 set ::macro_tolerance 4.0
 set ::schedule_corner slow
@@ -113,7 +112,9 @@ proc shorten_chain {role} {
 }
 
 # A branch that comes late with no delay left moves its tap buffer one level
-# up the tree, to the input net of the buffer that drove its tap.
+# up the tree, to the input net of the buffer that drove its tap. The clock
+# mux drives the root buffer alone, since each tap on its net slows the whole
+# tree.
 proc net_driver {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -134,6 +135,9 @@ proc retap_up {role} {
     return 0
   }
   set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq [[[clock_mux core] findITerm Y] getNet]} {
+    return 0
+  }
   [$tap_cell findITerm A] disconnect
   [$tap_cell findITerm A] connect $parent
   touched $tree_net
@@ -174,8 +178,10 @@ proc retap_near {role core_mean} {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set latest [expr {$core_mean + $::macro_offset - $::branch_cells}]
   set mux [clock_mux core]
+  set root [[$mux findITerm Y] getNet]
   set best {}
-  foreach net [tree_nets [[$mux findITerm Y] getNet]] {
+  foreach net [tree_nets $root] {
+    if {$net eq $root} continue
     set driver [net_driver $net]
     set at [slow_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
     if {$at > $latest} continue
@@ -240,7 +246,7 @@ set roles [lmap inst [[block] getInsts] {
 }]
 
 for {set round 1} {$round <= 3} {incr round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_routed_parasitics 5_schedule
   set core_mean [mean_clock_arrival core_clk $::schedule_corner]
   set edits 0
   foreach role $roles {
@@ -298,9 +304,9 @@ set_dont_touch [get_nets clock_schedule_*]
 # delays count from the register nearest the mean as routed, and the ends
 # that then miss hold at either corner get buffers in a routing ECO. The
 # repair itself works on estimates from the placement.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_routed_parasitics 5_schedule
 read_sdc $::env(FUNC_SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_routed_parasitics 5_schedule
 global_route -start_incremental
 
 # scan inputs
@@ -346,7 +352,7 @@ detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_route_drc.rpt] -verb
 # The repair goes by estimates, which make short paths slower than routed
 # wires do, so the ends still short of the margin on extracted wires get a
 # buffer ahead of them, one at a time.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_routed_parasitics 5_schedule
 global_route -start_incremental
 set mended 0
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \

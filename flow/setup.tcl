@@ -149,3 +149,23 @@ proc inst_box {inst} {
 proc write_stage_def {name} {
   write_def [file join $::env(RESULTS_DIR) $name]
 }
+
+# routed parasitics
+# Extraction takes cut resistances from the technology layers, where the
+# kit's LEF has none, so they get the platform's figures (ohm). The timer
+# sees extracted parasitics only once their SPEF is read back.
+proc set_cut_resistances {} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
+  }
+}
+
+proc read_routed_parasitics {name} {
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  set_cut_resistances
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  return $spef
+}

@@ -109,7 +109,17 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -global_routing
   set parasitics "estimated from the global routes"
 } elseif {$routed} {
+  # Extraction takes cut resistances from the technology layers, where the
+  # kit's LEF has none, so they are set to the platform's figures (ohm). The
+  # timer sees the extracted parasitics only once their SPEF is read back.
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join [file dirname [file normalize $layout]] check_clock_$corner.spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics "extracted from the routed wires"
 } else {
   # Estimates price the clock trunks by their routing layers, which a DEF
@@ -189,7 +199,11 @@ foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
 }
 
 # groups of each clock
+# Insertion is the late arrival at each register and macro clock pin, with
+# the clock's edge at the port and the 5% derate of the constraints. The
+# input driver that the constraints put on the port adds about 2 ps there.
 set total_registers 0
+set insertion_pins {}
 foreach clock {core_clk d2d_clk} {
   set members [dict create outside {} issue {} ports {}]
   foreach {name values} [arrivals [register_clock_pins $clock]] {
@@ -206,6 +220,13 @@ foreach clock {core_clk d2d_clk} {
     dict lappend members $group [list $name {*}$values]
   }
   incr total_registers [llength [dict get $members outside]]
+  if {$clock eq "core_clk"} {
+    foreach group {outside issue ports} {
+      foreach entry [dict get $members $group] {
+        lappend insertion_pins [list [lindex $entry 2] [lindex $entry 0]]
+      }
+    }
+  }
   set outside [dict get $members outside]
   if {[llength $outside] < 10} {
     fail "$clock: only [llength $outside] registers outside the schedule"
@@ -216,14 +237,10 @@ foreach clock {core_clk d2d_clk} {
   set lates [lmap entry $outside { lindex $entry 2 }]
   set register_mean [mean $middles]
   set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
-  set insertion [tcl::mathfunc::max {*}$lates]
-  puts [format "%s: %d registers outside the schedule, mean arrival %.1f ps, late insertion %.1f ps (mean %.1f ps), skew %.1f ps" \
-    $clock [llength $outside] $register_mean $insertion [mean $lates] $skew]
+  puts [format "%s: %d registers outside the schedule, mean arrival %.1f ps, skew %.1f ps" \
+    $clock [llength $outside] $register_mean $skew]
   if {$skew > $skew_limit} {
     fail [format "%s skew %.1f ps over %.0f ps" $clock $skew $skew_limit]
-  }
-  if {$clock eq "core_clk" && $corner eq "slow" && $insertion > $insertion_limit} {
-    fail [format "core_clk insertion %.1f ps over %.0f ps" $insertion $insertion_limit]
   }
 
   # flop groups of the schedule
@@ -267,6 +284,7 @@ foreach clock {core_clk d2d_clk} {
       fail "$group: no clock arrival at the macro"
       continue
     }
+    lappend insertion_pins [list [lindex [dict values $values] 0 1] [lindex [dict keys $values] 0]]
     set offset [expr {[lindex [dict values $values] 0 0] - $register_mean}]
     puts [format "  %-16s planned %+6.1f  achieved %+6.1f ps" $group $planned $offset]
     if {abs($offset - $planned) > $schedule_tolerance} {
@@ -277,6 +295,18 @@ foreach clock {core_clk d2d_clk} {
 
 if {$total_registers == 0} {
   fail "no registers found"
+}
+
+# core_clk insertion
+if {[llength $insertion_pins] < 10} {
+  fail "core_clk: no insertion measured"
+} else {
+  lassign [lindex [lsort -real -decreasing -index 0 $insertion_pins] 0] insertion pin
+  puts [format "core_clk insertion %.1f ps at %s, over %d register and macro clock pins" \
+    $insertion $pin [llength $insertion_pins]]
+  if {$corner eq "slow" && $insertion > $insertion_limit} {
+    fail [format "core_clk insertion %.1f ps over %.0f ps" $insertion $insertion_limit]
+  }
 }
 puts "corner $corner: [expr {$failures ? "fail ($failures)" : "pass"}]"
 exit [expr {$failures ? 1 : 0}]
