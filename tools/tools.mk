@@ -38,9 +38,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 
 # equivalence of the placed netlist with the RTL
 # The checker refuses paths through a link and inputs in its own folder, so
-# it runs in the real folder with its inputs one level down. An x that the
-# reference finds in the RTL (a read past the end of an array) fails the
-# target, since the proof then needs golden_x: dont_care.
+# it runs in the real folder with its inputs one level down. A read past the
+# end of an array in the RTL fails the target, since the proof would then
+# need golden_x: dont_care. The proof always runs with golden_x free, so the
+# x of a memory's write data when no port writes must not matter either.
 EQUIV_DIR := build/equivalence
 
 $(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.hash
@@ -55,8 +56,9 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/in/ref.v tools/equi
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	python3 tools/drop_ports.py scan_out < $(PLACED_NETLIST) > $(EQUIV_DIR)/in/net.v
 	sed -e "s|@LIBS@|$(foreach lib,$(LIBERTY_FILES),'$(lib)',)|; s|,\]|]|" tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
-	if grep -q '^x \|can pass the end' $(EQUIV_DIR)/in/ref.findings; then \
-	  grep '^x \|can pass the end' $(EQUIV_DIR)/in/ref.findings; \
+	grep '^x ' $(EQUIV_DIR)/in/ref.findings || true
+	if grep -q 'can pass the end' $(EQUIV_DIR)/in/ref.findings; then \
+	  grep 'can pass the end' $(EQUIV_DIR)/in/ref.findings; \
 	  echo "the RTL leaves these values open"; exit 1; \
 	fi
 	grep -q '^golden_x: free' $(EQUIV_DIR)/job.yaml
