@@ -30,7 +30,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_WORK)/placed.def
 PLACED_NETLIST := $(FLOW_WORK)/placed.v
 
-.PHONY: views all synth floorplan globalplace place cts route finish layout placed check-placed \
+.PHONY: views check-views check-views-faults all synth floorplan globalplace place cts route finish layout placed check-placed \
   check-floorplan check-floorplan-faults check-clock check-vt power-sources check-power-sources signoff-quick early crossings signoff ci clean FORCE
 FORCE:
 
@@ -172,30 +172,81 @@ check-power-sources: $(PLACED_DEF)
 	python3 scripts/power_sources.py $(PLACED_DEF) $(M8_PITCH) $(M8_OFFSET) > $(FLOW_WORK)/sources.toml
 	diff $(SOURCES) $(FLOW_WORK)/sources.toml
 
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-# The Liberty views come from an SDC without the input drivers, which would
-# otherwise be counted into every arc of the model.
-VIEWS := build/views
+# hand-off views: GDS, netlists, LEF, SPEF, Liberty and SDC
+# VIEW_RESULTS can name the results of another routed layout, and
+# VIEW_LAYOUT= then keeps make from building the flow's own first.
+VIEWS ?= build/views
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_LAYOUT ?= $(STAMPS)/finish.done
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_SCRIPTS := scripts/write_layout_views.tcl scripts/write_spef_views.tcl scripts/write_sdc_views.tcl \
+  scripts/write_views.tcl
+VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 corner_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
   $(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeram7_64x256.lib
+export VIEW_LIBERTY_SS = $(strip $(call corner_liberty,SS))
+export VIEW_LIBERTY_TT = $(strip $(call corner_liberty,TT))
+export VIEW_LIBERTY_FF = $(strip $(call corner_liberty,FF))
+VIEW_SETTINGS = LAYOUT_ODB=$(VIEW_RESULTS)/6_final.odb PLATFORM_DIR=$(VIEW_PLATFORM) VIEW_CORNERS='$(VIEW_CORNERS)'
+view_run = $(ROUTER_BATCH) $(1) > $(VIEWS)/logs/$(2).log 2>&1 || { tail -20 $(VIEWS)/logs/$(2).log; exit 1; }
 
-views: $(STAMPS)/finish.done scripts/write_views.tcl
-	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/func_views.sdc
-	for corner in SS TT FF; do \
-	  case $$corner in SS) libs='$(call corner_liberty,SS)';; TT) libs='$(call corner_liberty,TT)';; \
-	    FF) libs='$(call corner_liberty,FF)';; esac; \
-	  VIEW_LIBERTY="$$libs" VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/func_views.sdc \
-	    LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef \
-	    VIEW_LIB=$(VIEWS)/wimberley_drr_$$corner.lib $$( [ $$corner = TT ] && echo VIEW_LEF=$(VIEWS)/wimberley_drr.lef ) \
-	    $(ROUTER_BATCH) scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+# The Liberty views come from the constraints without the input drivers,
+# which would otherwise be counted into every arc of the model.
+views: $(VIEW_LAYOUT) $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) doc/plan.rst
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/wimberley_drr.gds
+	cp $(VIEW_RESULTS)/scan_chains.txt $(VIEWS)/wimberley_drr_scan_chains.txt
+	$(VIEW_SETTINGS) VIEW_NETLIST=$(VIEWS)/wimberley_drr.v VIEW_SIM_NETLIST=$(VIEWS)/wimberley_drr_sim.v \
+	  VIEW_LEF=$(VIEWS)/wimberley_drr.lef $(call view_run,scripts/write_layout_views.tcl,layout)
+	for corner in $(VIEW_CORNERS); do \
+	  libraries=VIEW_LIBERTY_$$corner; \
+	  $(VIEW_SETTINGS) VIEW_LIBERTY="$${!libraries}" VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/wimberley_drr_$$corner.spef \
+	    $(call view_run,scripts/write_spef_views.tcl,spef_$$corner); \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/wimberley_drr.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/wimberley_drr.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/wimberley_drr.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	for mode in $(VIEW_MODES); do \
+	  $(VIEW_SETTINGS) MODE_SDC=constraints/$$mode.sdc VIEW_SDC=$(VIEWS)/wimberley_drr_$$mode.sdc \
+	    VIEW_SPEF=$(VIEWS)/wimberley_drr_%CORNER%.spef VIEW_PLAN=doc/plan.rst \
+	    $(call view_run,scripts/write_sdc_views.tcl,sdc_$$mode); \
+	  grep -v set_driving_cell $(VIEWS)/wimberley_drr_$$mode.sdc > $(VIEWS)/logs/liberty_$$mode.sdc; \
+	  for corner in $(VIEW_CORNERS); do \
+	    libraries=VIEW_LIBERTY_$$corner; \
+	    $(VIEW_SETTINGS) VIEW_LIBERTY="$${!libraries}" VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	      VIEW_SDC=$(VIEWS)/logs/liberty_$$mode.sdc VIEW_SPEF=$(VIEWS)/wimberley_drr_$$corner.spef \
+	      VIEW_LIB=$(VIEWS)/wimberley_drr_$${mode}_$$corner.lib \
+	      $(call view_run,scripts/write_views.tcl,liberty_$${mode}_$$corner); \
+	  done; \
+	done
+
+# The views against one another, against the kit, and against the block's
+# own timing at SS and FF, which the router works out afresh for each mode.
+VIEW_CHECK = $(VIEWS)/check
+VIEW_CHECK_CORNERS := SS FF
+VIEW_CHECK_ARGUMENTS = --tech-lef $(VIEW_PLATFORM)/lef/asap7_tech_1x_201209.lef --kit-liberty $(LIBERTY_DIR) \
+  --router '$(ROUTER_BATCH)' $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+  --timing $(mode)_$(corner)=$(VIEW_CHECK)/ports_$(mode)_$(corner).tsv))
+
+check-views:
+	rm -rf $(VIEW_CHECK)
+	mkdir -p $(VIEW_CHECK)
+	for mode in $(VIEW_MODES); do \
+	  grep -v set_driving_cell $(VIEWS)/wimberley_drr_$$mode.sdc > $(VIEW_CHECK)/$$mode.sdc; \
+	  for corner in $(VIEW_CHECK_CORNERS); do \
+	    libraries=VIEW_LIBERTY_$$corner; \
+	    LAYOUT_ODB=$(VIEW_RESULTS)/6_final.odb PLATFORM_DIR=$(VIEW_PLATFORM) CHECK_CORNER=$$corner \
+	      CHECK_LIBERTY="$${!libraries}" CHECK_SDC=$(VIEW_CHECK)/$$mode.sdc \
+	      CHECK_TIMING=$(VIEW_CHECK)/ports_$${mode}_$$corner.tsv $(ROUTER_BATCH) scripts/port_timing.tcl \
+	      > $(VIEW_CHECK)/ports_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEW_CHECK)/ports_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/check_views.py --views $(VIEWS) --work $(VIEW_CHECK) $(VIEW_CHECK_ARGUMENTS) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CHECK_CORNERS),--timing-log $(VIEW_CHECK)/ports_$(mode)_$(corner).log))
+
+# the same check on copies of the views with planted faults
+check-views-faults:
+	tests/views/run.sh $(VIEWS) $(VIEWS)/faults $(VIEW_CHECK_ARGUMENTS)
 
 # project checks: scan shift, four-state reset, budgets
 # The scan shift and the budgets read the placed design unless SCAN_NETLIST,

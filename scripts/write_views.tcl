@@ -1,20 +1,54 @@
-# Timing view of the routed block at one corner, and its abstract
-# One session for each corner, since a session with several corners loaded
-# writes the slow corner's clock-to-output into the fast view.
+# Timing view of the routed block in one mode at one corner
+# One session for each, since a session with several corners loaded writes
+# the slow corner's clock-to-output into the fast view.
 
-foreach lib $::env(VIEW_LIBERTY) {
-  read_liberty $lib
+foreach library $::env(VIEW_LIBERTY) {
+  read_liberty $library
 }
 read_db $::env(LAYOUT_ODB)
-set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(LAYOUT_SPEF)
-set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
-# The timing model takes the source latency into every arc.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name wimberley_drr_$::env(VIEW_CORNER) $::env(VIEW_LIB)
-
-if {[info exists ::env(VIEW_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+# The model leaves out exceptions with -to. Those of the functional mode
+# bound paths between the two clocks, which no arc of the model spans. The
+# shift mode's false path into every flop's D pin is given to it as disabled
+# D checks instead, which drop the same paths.
+if {$::env(VIEW_MODE) eq "shift"} {
+  set_disable_timing -from CLK -to D \
+    [get_cells -of_objects [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]]
 }
+
+write_timing_model -library_name wimberley_drr_$::env(VIEW_MODE)_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+
+# area and leakage
+# The area is the block's footprint, keep-out included, as for any hard
+# macro. Leakage comes from the timer's power report at this corner.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [expr {double([$die dx]) * [$die dy] / [$block getDefUnits] ** 2}]
+
+report_power -format json -digits 6 > $::env(VIEW_LIB).power.json
+set file [open $::env(VIEW_LIB).power.json]
+set power [read $file]
+close $file
+file delete $::env(VIEW_LIB).power.json
+if {![regexp {"Total": \{[^\}]*"leakage": ([0-9.eE+-]+)} $power -> leakage]} {
+  error "no total leakage in the power report"
+}
+
+set file [open $::env(VIEW_LIB)]
+set model [read $file]
+close $file
+set watts {W 1 mW 1e-3 uW 1e-6 nW 1e-9 pW 1e-12}
+if {![regexp {leakage_power_unit : 1(\w+);} $model -> unit] || ![dict exists $watts $unit]} {
+  error "no leakage power unit in the model"
+}
+set leakage [expr {$leakage / [dict get $watts $unit]}]
+if {[regsub {(\n  cell \("wimberley_drr"\) \{\n    area : )[^;]*;} $model \
+      "\\1[format %.3f $area];\n    cell_leakage_power : [format %.1f $leakage];" model] != 1} {
+  error "no area in the model's cell"
+}
+set file [open $::env(VIEW_LIB) w]
+puts -nonewline $file $model
+close $file
+puts [format "area %.3f um2, leakage %.1f %s" $area $leakage $unit]
