@@ -64,9 +64,12 @@ stage_files = $(foreach pair,$(join $(addsuffix :,$(filter-out flow/%,$(FLOW_STA
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* \
   DFFLQN*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
 
+# The layout repeats exactly only at one thread count, so it keeps its own.
+LAYOUT_THREADS := 8
+
 FLOW_SETTINGS := DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
   PROJECT_ROOT=$(ROOT) FUNC_SDC=$(ROOT)/$(FUNC_SDC) SHIFT_SDC=$(ROOT)/$(SHIFT_SDC) \
-  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
+  SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 # The netlist and SDC are put in place here, and make is told that they are
@@ -321,13 +324,18 @@ FINAL_DEF := $(RESULTS)/6_final.def
 check-clock: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
 
+PROJECT_CHECKS := check-floorplan check-clock check-views xcheck \
+  'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
+
 signoff: layout views
 	status=0; \
 	signoff run -j $(THREADS) $(CONFIG) || status=1; \
-	$(MAKE) --no-print-directory check-clock || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	results=""; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; status=1; fi; \
+	  results="$$results$${check%% *}: $$result"$$'\n'; \
+	done; \
+	echo "project checks:"; echo -n "$$results"; \
 	exit $$status
 
 ci:

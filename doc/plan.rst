@@ -274,8 +274,12 @@ Skew schedule
 
 The register tree of core_clk is built with the macros' clock pins
 disconnected, and each macro is then hung on the tree at the arrival that the
-schedule gives. Offsets are from the mean arrival at the flops outside the
-schedule. An offset made of buffer delay shrinks at the faster corners, so
+schedule gives. The clock mux drives only two buffers beside it: the register
+tree's root and a root for the macro branches. Each branch starts at a small
+tap buffer on one of these nets, or on an ungated net of the register tree,
+and runs through delay buffers and repeaters to a buffer beside its macro.
+After routing the branches are trimmed again on extracted parasitics.
+Offsets are from the mean arrival at the flops outside the schedule. An offset made of buffer delay shrinks at the faster corners, so
 each corner has its own planned value and is held to it within 15 ps.
 
 =====================  ======  ======  ======  ========================================================

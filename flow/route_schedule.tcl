@@ -237,6 +237,26 @@ proc trim_branch {role core_mean} {
   return $best
 }
 
+# A branch still late with its fastest last buffer gets a stronger tap
+# buffer, which drives the wire toward the macro faster at the cost of a
+# little more load on the tree net.
+proc trim_tap {role core_mean} {
+  set tap_cell [[block] findInst clock_schedule_${role}_tap]
+  if {$tap_cell eq "NULL"} {
+    return
+  }
+  set best {}
+  foreach size {4 6f 8 10 12 16f} {
+    set master_name BUFx${size}_ASAP7_75t_SL
+    $tap_cell swapMaster [[ord::get_db] findMaster $master_name]
+    set error [branch_error $role $core_mean]
+    if {![llength $best] || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $master_name]
+    }
+  }
+  $tap_cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+}
+
 # The branches are held apart from repair, and let go here while they are set.
 unset_dont_touch [get_cells clock_schedule_*]
 unset_dont_touch [get_nets clock_schedule_*]
@@ -277,6 +297,10 @@ for {set round 1} {$round <= 3} {incr round} {
       lengthen_chain $role
     }
     lassign [trim_branch $role $core_mean] error master_name
+    if {$error > $::macro_tolerance} {
+      trim_tap $role $core_mean
+      lassign [trim_branch $role $core_mean] error master_name
+    }
     puts [format "         now %d cells, %s, %+6.1f ps" [llength [lindex [chain_of $role] 1]] $master_name $error]
 
     detailed_placement
