@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by three independent reads of
 the requirements and the plan alone, each looking for one kind of failure:
 ordinary operation, limits, errors and mode changes, and the budgets. A second
-read of the plan later added the cases R2-1 to R2-6. Each finding below has a
+read of the plan later added the cases R2-1 to R2-6, and a read of the
+finished block R3-1 to R3-5. Each finding below has a
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`testbench`.
 
@@ -138,10 +139,10 @@ Findings
      - high
      - A walk that has not started, including one for a chunk whose mask is
        not known, counts as being at row 0.
-     - The pipeline model finds the case with the rule removed. The
-       ``random`` and ``stalls`` runs check every die's state against stream
-       order under queue stalls, but no directed bench case forces this exact
-       sequence yet.
+     - The pipeline model finds the case with the rule removed. Bench run
+       ``merge_race`` forces the sequence (R3-4), and the ``random`` and
+       ``stalls`` runs check every die's state against stream order under
+       queue stalls.
    * - R2-3
      - After a d2d reset, chunks already queued are sent without the lost
        state, or, if flushed, never retire and stop the window.
@@ -177,6 +178,60 @@ Findings
        are reset whenever core_rst_n falls and leave reset no earlier than the
        router.
      - Stated in :doc:`integration`; not testable in zero-delay simulation.
+   * - R3-1
+     - The transform's operand fetch read a three-entry array with a two-bit
+       index. The x it left made the equivalence proof need golden_x as don't
+       care, and the slot-done flags were declared retimed.
+     - high
+     - The fetch selects by case (commit 32ce630, the RTL freeze). The
+       equivalence target now stops on any read past an array's end and
+       always proves with golden_x free. The flags' difference was not caused
+       by the x: the rtl check still finds it with the x gone, passes when the
+       same statements use a packed array, and the netlist's logic for the
+       flags matches the RTL statements on 200,000 random states. The check
+       reads the unpacked array, written by sixteen processes, as a memory
+       with 48 write ports. The retimed entry stays, with this as its reason.
+     - ``make equivalence``: EQUIVALENT with golden_x free in 14 s
+       (``tools/logs/equivalence.txt``); :doc:`../runs/006_clock_and_closure`.
+   * - R3-2
+     - The README gave core_clk insertion as 232 ps from the project's clock
+       check and 330 ps from sign-off, 20 ps under the limit, and neither
+       figure said what it counted.
+     - high
+     - The clock check read no parasitics: it extracted them but never read
+       the SPEF back, and the branch trimming after routing did the same. On
+       the routed block of run route-2 the true figure was 367 ps. Both now
+       read the extracted SPEF back with the platform's cut resistances. The
+       check takes insertion as the late arrival at every register and macro
+       clock pin, from the core_clk port, at SS with the 5% derate. The
+       clock mux now drives only two root buffers, which took about 45 ps
+       off every register. Sign-off's figure is the mean arrival at the port
+       registers, midway between early and late.
+     - ``make check-clock``; the closure run in the README.
+   * - R3-3
+     - Two mutants survived: a shadow's write enable held during a read, and
+       the ingress read priority.
+     - medium
+     - The bench compares every shadow write with what that die may hold. The
+       plan now states the ingress port's arbitration, and a bound check in
+       the bench holds the RTL to it.
+     - The shadow check in every run; the ingress order check; each seen to
+       fail on its mutant (``make bench-faults``).
+   * - R3-4
+     - No directed case forced the merge race of R2-2.
+     - medium
+     - Bench run ``merge_race``: three chunks to die 1, chunk 1's walk held at
+       a high row by a full queue, chunks 2 and 3 writing one low row with
+       different values. Die 1 must draw chunk 2 with chunk 2's value.
+     - ``merge_race``, seen to fail on a copy with the old merge rule
+       (``make bench-faults``).
+   * - R3-5
+     - The README's figures came from the layout of one commit signed off
+       with the configuration of another, and scripts had changed after both.
+     - medium
+     - Every figure in the README names one run of one commit, made from a
+       clean checkout by ``make signoff``.
+     - The closure and release runs in the README.
 
 Smaller points
 --------------

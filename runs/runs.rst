@@ -95,3 +95,38 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - 65 edges at global route
      - 0
      - :doc:`005_second_signoff`
+   * - route-3
+     - scripts between e6a7cae and ab70001 (SPEF read back, no tap on the
+       mux net)
+     - routed, ECO, GDS, clock check
+     - 70,134
+     - 11,259
+     - +61.9 (ECO summary)
+     - 0
+     - +10.0 func, +6.3 shift (ECO summary)
+     - not read
+     - 0
+     - :doc:`006_clock_and_closure`
+   * - route-4
+     - ab70001 (macro root buffer), four layout threads
+     - routed, ECO, GDS, views, clock check
+     - 70,182
+     - 11,272
+     - +88.9 (ECO summary)
+     - 0
+     - +10.0 func, +5.2 shift (ECO summary)
+     - not read
+     - 0
+     - :doc:`006_clock_and_closure`
+   * - route-5
+     - aac83b1 (stronger taps), eight layout threads
+     - routed, ECO, GDS, views, clock check, sign-off slack, electrical,
+       clocks, routing
+     - 70,202
+     - 11,272
+     - +80.0 (sign-off, func SS)
+     - 0
+     - +8.3 func, +5.9 shift (sign-off)
+     - 75 edges at global route
+     - 0
+     - :doc:`006_clock_and_closure`

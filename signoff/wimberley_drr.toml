@@ -102,9 +102,13 @@ module = "fp32_multiply"
 text = ["if (~round_up | away_from_zero) begin"]
 reason = "products rounded up are of absolute values, so a rounded-up product that overflows is positive and goes to infinity"
 
-# The random runs find the transform's slot flags different from the RTL, and
-# the project's equivalence proof (make equivalence) shows the netlist equal
-# to the RTL with every register, these included.
+# The rtl check reads these flags, an unpacked array that sixteen processes
+# write, as one memory of two 8-bit words with 48 write ports, and finds
+# their next states different from the netlist's. The same statements on a
+# packed array pass the check against the same netlist, and the flags' logic
+# in the netlist matches the RTL's statements on every state tried. The
+# equivalence proof (make equivalence, golden_x free) shows the netlist equal
+# to the RTL, these registers included.
 [[retimed]]
 registers = ["u_xform.entry_done*"]
-reason = "synthesis rebuilds the transform's slot-done flags with its pop logic; the equivalence proof covers them"
+reason = "the rtl check reads the unpacked flag array as a multi-port memory and differs there; the equivalence proof with golden_x free covers these flags"
