@@ -256,7 +256,7 @@ check-views-faults:
 # BUDGET_DEF and BUDGET_NETLIST name the routed one.
 include tools/checks.mk
 
-.PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults
+.PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults bench-inside bench-faults
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
@@ -304,6 +304,17 @@ budgets: $(BUDGET_DEF) $(BUDGET_NETLIST)
 budgets-faults: $(BUDGET_DEF) $(BUDGET_NETLIST)
 	tests/budgets/run.sh $(BUDGET_INPUTS) $(BUDGET_DIR)/faults
 
+# The bench's shadow and ingress checks read probes inside the design, which
+# the sign-off bench may not hold, so they run here, with +inside.
+BENCH_DIR := build/bench
+
+bench-inside:
+	tests/inside/run.sh $(BENCH_DIR)/inside
+
+# the same bench on copies of the RTL with planted faults
+bench-faults: bench-inside
+	tests/bench/run.sh $(BENCH_DIR)/faults
+
 # sign-off
 signoff-quick:
 	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/quick
@@ -324,7 +335,7 @@ FINAL_DEF := $(RESULTS)/6_final.def
 check-clock: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
 
-PROJECT_CHECKS := check-floorplan check-clock check-views xcheck \
+PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside \
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
 
 signoff: layout views

@@ -79,7 +79,8 @@
       "+test=core_reset +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=d2d_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=clock_stop +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=clock_stop +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=merge_race +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

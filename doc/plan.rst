@@ -44,6 +44,13 @@ arriving at die 0.
 8. Each die returns a token when it has drawn the chunk. ``retire_window``
    retires the chunk when both tokens are back.
 
+The ingress SRAM has a single port for the parser's writes and the reads of
+the two streams (state flits for the tracker, draw flits for the assembler),
+and when a write and a read wait in the same cycle, the port goes to the kind
+of access that it did not serve last. When both streams wait, the read goes to
+the stream that the last read did not serve, the state stream first after
+reset, so neither stream waits for more than one read of the other.
+
 Units
 -----
 

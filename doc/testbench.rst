@@ -3,10 +3,22 @@ Testbench
 
 The top-level testbench (``tb/wdrr_tb.sv``, module ``wdrr_tb``) drives the
 router only through its ports and checks what leaves it against the interface
-specification (doc/interface.rst). It was written from the specification, the
-architecture and the design review, without the RTL's bodies. It runs in
-Verilator (``--binary --timing``) and in the four-state simulator, and each
-run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+specification (doc/interface.rst). It also watches every write into the four
+shadow memories and the arbitration of the ingress SRAM's port. It was written
+from the specification, the architecture and the design review, without the
+RTL's bodies. Of the RTL it uses only the shadow macros' instance names
+(``u_state_shadow0`` to ``u_state_shadow3``), the pins of the memory model
+and the names of the six request and grant signals of the ingress SRAM in
+``cmd_ingress``. It runs in Verilator (``--binary
+--timing``) and in the four-state simulator, and each run ends with ``BENCH
+PASS`` or ``BENCH FAIL``.
+
+The shadow and ingress checks read probes bound inside the design, which the
+sign-off's bench may not do. The probes are therefore kept apart in
+``tests/inside/wdrr_tb_probes.sv``, and only ``make bench-inside`` and the
+planted faults compile them and give each run ``+inside``. The sign-off runs
+the bench without them, and each run then prints that these two checks did
+not run.
 
 How it works
 ------------
@@ -66,6 +78,63 @@ The ports are checked too:
   chunk as surely unretired while some die holds its header and has not yet
   sent the token. This is a lower bound, so the check is sound but can miss a
   late retirement.
+
+The shadows are checked as they are written. A probe module is bound to the
+model of the 256x128 macro (``fakeram_256x128``), so it sits in every state
+macro of the RTL and of a netlist alike, and it takes its shadow number from
+its own instance path. Shadow k belongs to die (die_id + k) mod 4. On every
+write into it, the bench checks that the row's new value is one that the die
+may hold: the row as it stood after the last chunk whose deltas the die has
+all received, or a value that the row takes later in the stream. A walk reads
+a master row only once every earlier write to it has landed and before any
+later one, so a correct router writes nothing else. The check starts when
+cmd_ready first rises after each core reset, that is once the shadows are
+cleared. Each run prints how many shadow writes it judged, and fails when the
+probes find fewer than four shadows or judge no write at all.
+
+The ingress SRAM's port is checked against the arbitration rule of the plan
+(doc/plan.rst, Operation). A second probe is bound to ``cmd_ingress`` and
+samples its requests (write_request, st_request, dr_request) and grants
+(write_grant, st_grant, dr_grant) on every rising edge of its clock. It keeps
+its own record of the kind of the last access and the stream of the last read,
+and clears both on every edge at which the module's reset is high. It fails
+the run when
+
+- a write and a read wait and the port goes to the kind of access that it
+  served last, or to neither (judged from the first access after a reset on);
+- both streams wait, a read is granted, and it goes to the stream that the
+  last read served, or to the draw stream when no read has been made since the
+  reset;
+- a request or a grant is unknown after the reset.
+
+A cycle in which both streams wait but the write takes the port judges the
+write and read rule only. Every run sends chunks with state and draw flits, so
+each prints how many contention cycles of both kinds it judged and fails when
+either count is zero. In Verilator on the RTL (``make bench-inside``) the
+twelve runs judge these:
+
+=============================  ==================  ===================
+Run                            Write against read  State against draw
+=============================  ==================  ===================
+directed, seed 1               131                 14
+random, seed 1                 1,583               379
+random, seed 2                 1,524               378
+stalls, seed 1                 1,702               478
+stalls, seed 2                 1,638               414
+workload, seed 1               169                 99
+reset_start, seed 3            1,652               400
+core_reset, seed 4             252                 63
+d2d_reset, seed 5              1,180               330
+both_resets, seed 6            241                 78
+clock_stop, seed 7             87                  70
+merge_race, seed 8             70                  63
+=============================  ==================  ===================
+
+The four-state simulator gave the same counts with the earlier thirteen runs,
+where the scan-hold phase was a run of its own. A flat netlist has no
+``cmd_ingress``, so the ingress probe finds nothing there, and the run prints
+that the arbitration was not checked. The planted fault ``prefer_draw_held``
+(below) shows that the probe runs on the RTL.
 
 Every run ends when the stream is in, every die is between chunks and nothing
 more comes out for 150 cycles. Each phase has a cycle limit and the run a
@@ -130,12 +199,17 @@ both_resets     random start. Both resets together or up to 2 ns apart          
 clock_stop      random start. One clock stopped for the whole of a reset    DR-8       handshake outputs low during the reset
                 except its last 0 to 3 edges, either reset or both, then
                 a full reset and traffic, then chunks with scan_mode high
-                and only scan_clk running
+                and only scan_clk running, then scan_mode high with
+                scan_clk held low while both functional clocks run
+                (below)
+merge_race      die_id 1. Chunk 1's walk for die 1 held at a high row by    R2-2       die 1 draws chunk 2 with chunk 2's
+                its full queue while chunks 2 and 3 write one low row                  value (below)
+                (below)
 ==============  ==========================================================  =========  ==========================================
 
-All eleven runs of ``tb/bench.json`` together take about 5 s in Verilator
-(build not counted). In the four-state simulator each run takes 1 to 3 s,
-compilation included.
+All twelve runs of ``tb/bench.json`` together take about 7 s in Verilator
+(build not counted), 1.1 s the longest. In the four-state simulator each run
+takes 0.3 to 1.7 s, compilation included.
 
 DR-1 backlog
   The first chunk of case ``backlog`` carries 70 draw flits for one die, more
@@ -165,6 +239,31 @@ Scan clock
   scan_clk edges, and a generated stream must pass with every check, followed
   by a stream on the functional clocks again.
 
+Merge race (R2-2)
+  This is the plan's example of the merge rule, with die 1 as the local die.
+  A first chunk gives row 5 and rows 100 to 130 older values. With loc_ready
+  held low, a filler chunk of 60 draw flits then fills die 1's 64-flit queue,
+  and chunk 1 writes rows 100 to 131, so its walk for die 1 stops at about
+  row 102. 200 cycles later chunk 2 writes B to row 5 and chunk 3 writes C to
+  row 5. cmd must take all of it while die 1 is still held. loc_ready is then
+  released, and the run fails unless the delta for row 5 that die 1 receives
+  with chunk 2 holds B. The common checks also judge every delta and every
+  shadow write of the case. Under the old merge rule, where only a walk
+  already launched holds a merge back, chunk 3's write overtakes chunk 2's
+  walk and die 1 receives C (planted faults, below).
+
+Scan mode with scan_clk stopped
+  scan_mode selects scan_clk on both clock trees, so the functional clocks
+  must clock nothing while it is high. At the end of clock_stop the bench
+  stops d2d_clk, sends a chunk
+  with 12 draw flits while loc_ready is held low, so that flits wait in the
+  crossing FIFO and in the local queue, and then, with every clock low, sets
+  scan_mode high and holds scan_clk low. d2d_clk and core_clk run on their
+  pins for 80 edges with loc_ready high and the bench's other inputs held.
+  The run fails if cmd_ready, loc_valid, loc_data, d2d_link_up, d2d_valid,
+  d2d_dest or d2d_data moves. scan_mode then falls, again with every clock
+  low, and the waiting flits must reach every die as usual.
+
 To hold the FIFO at n flits for DR-6, the adapter announces exactly n credits
 for one remote die and none for the others. The bench then stops d2d_clk,
 sends a chunk with ten draw flits, and starts the clock again with the core
@@ -174,6 +273,51 @@ A reset in which one clock gives fewer than 8 edges is outside the
 specification, so after the DR-8 reset the bench judges only the handshake
 outputs. It then applies a full-length reset of both domains and checks the
 traffic after it as usual.
+
+Planted faults
+--------------
+
+Each new check was seen to fail on a copy of the RTL with one fault in it.
+``tests/bench/run.sh WORK`` applies each patch of ``tests/bench`` to a copy
+of ``rtl/`` in the folder WORK, builds the bench in Verilator and runs the
+named entry with the probes and ``+inside``, and fails unless the run ends
+with ``BENCH FAIL`` and the line shown. ``make bench-faults`` first runs
+``make bench-inside``, in which the unpatched RTL passes every entry, and then
+the patches in ``build/bench/faults``.
+
+===================  ================================================  ===================  =================================================
+Patch                Fault                                             Entry                Failing line
+===================  ================================================  ===================  =================================================
+old_merge_rule       merges wait only for walks already launched (or   merge_race, seed 8   ``ERROR merge race: die 1 drew chunk 2 of the
+                     launching), not for chunks not yet launched                            race with row 5 = c305035a...``
+shadow_write_held    write of shadow 0 held at 1, so the shadow is     merge_race, seed 8   ``ERROR shadow 0 (die 1) row 5 written with
+                     also written in each walk's read cycle                                 f5cb9aff..., which the row neither held at the
+                                                                                            die's chunk -1 nor took later``
+d2d_clock_or         A1 of the d2d clock mux's AND-OR cell held at 1,  clock_stop, seed 7   ``ERROR scan hold: d2d port moved with scan_clk
+                     so d2d_clk still reaches the domain in scan mode                       low (d2d_link_up 1 d2d_valid 1 d2d_dest 1)``
+prefer_draw_held     prefer_draw set again after a draw read, so       workload, seed 1     ``ERROR ingress SRAM: draw read granted while
+                     draw reads win every tie after the first read                          both streams waited, after a draw read``
+read_turn_held       last_was_write set after a read as well, so       workload, seed 1     ``ERROR ingress SRAM: read granted while a write
+                     reads win every tie with a write                                       and a read waited, after a read``
+===================  ================================================  ===================  =================================================
+
+With the probes in the bench itself, as first written, these patches were
+also run on every entry in Verilator. Under the old merge rule every entry
+fails, since chunks often wait for their mask while the next chunk's writes go
+ahead, but only merge_race forces the plan's sequence. With shadow 0's write
+held, every entry fails on the shadow check. The d2d clock fault fails only
+the scan-hold phase. In the four-state simulator the same entries gave the
+same outcome, the held shadow write showing as a row written with X, and the
+unpatched entries also passed on the synthesized netlist on the kit's cell
+models, where the probes found the four shadows under their flattened names.
+These runs were not repeated after the probes moved to
+``tests/inside/wdrr_tb_probes.sv`` and the scan-hold phase into clock_stop.
+
+The second, third and fourth patches are mutants 26, 29 and 105 of the
+sign-off's mutant draw, which the bench did not kill before. The last patch
+shows the probe's write and read rule failing. The sign-off's bench may not
+reach inside the design and runs without the probes, so its mutant check kills
+mutant 29 (a port check) but still counts mutants 26 and 105 as survivors.
 
 What the bench does not check
 -----------------------------
@@ -186,6 +330,21 @@ What the bench does not check
   be seen, and a spare token would then retire it.
 - Chunks with a configuration are checked against the model's flits only, so
   streams drawn by the bench carry no configuration.
-- The arbitration between the state and the draw reads of the ingress SRAM
-  changes only the cycles in which flits leave, which the specification does
-  not fix, so no check sees it.
+- At the ports, the arbitration of the ingress SRAM changes only the cycles
+  in which flits leave, which the interface specification does not fix, so no
+  port check sees it. The interface specification says nothing of the order
+  in which these accesses are served. It fixes only the order of the flits on
+  each die's port and that chunks reach each die in stream order. Unlike the
+  case of a credit that meets the last credit, it does not say that this
+  order is free either. Mutant 105 of the sign-off's draw (``prefer_draw``
+  set again after a draw read) only moves the end of the phases (random,
+  seed 1: 10,171.5 ns on the RTL and 10,233.5 ns with the mutant; the drawn
+  chunks of stalls, seed 1: 7,936.5 ns and 6,956.5 ns) and leaves the
+  workload's chunk_cycles at 12.001. The probe in ``cmd_ingress`` fails it,
+  but only in ``make bench-inside`` on the RTL, so the sign-off still counts
+  mutant 105 as a survivor.
+- A shadow written in the read cycle of a walk step, as mutant 26 does, is
+  seen only by the shadow check. Both memory models return the old word, and
+  the step's own write in the next cycle restores the row before anything
+  reads it, so no port shows it, and the sign-off's bench, which runs without
+  the probes, counts mutant 26 as a survivor.

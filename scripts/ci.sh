@@ -32,6 +32,7 @@ step tools make --no-print-directory tools
 step lock signoff lock
 step functional-sign-off make --no-print-directory signoff-quick
 step model-cover python3 model/check_cover.py
+step bench-probes make --no-print-directory bench-faults
 step synthesis make --no-print-directory synth
 step placement make --no-print-directory place
 step placed-checks make --no-print-directory check-placed

@@ -52,10 +52,14 @@ module wdrr_tb;
   logic [31:0]  scan_out;
 
   // With scan_mode high, scan_clk alone clocks both domains, so the
-  // functional clock pins are held low and scan_clk follows the bench's core clock.
-  wire          core_clk_pin = core_clk & ~scan_mode;
-  wire          d2d_clk_pin = d2d_clk & ~scan_mode;
-  wire          scan_clk = core_clk & scan_mode;
+  // functional clock pins are held low and scan_clk follows the bench's core
+  // clock. The scan_hold run turns that round: scan_clk stays low while both
+  // functional clocks run on their pins.
+  bit           functional_in_scan = 1'b0;
+  wire          scan_clock_only = scan_mode & ~functional_in_scan;
+  wire          core_clk_pin = scan_clock_only ? 1'b0 : core_clk;
+  wire          d2d_clk_pin = scan_clock_only ? 1'b0 : d2d_clk;
+  wire          scan_clk = scan_clock_only ? core_clk : 1'b0;
 
   wimberley_drr dut (
     .core_clk    (core_clk_pin),
@@ -94,6 +98,8 @@ module wdrr_tb;
   endfunction
 
   function automatic void finish_run();
+    shadow_summary();
+    ingress_summary();
     $display("errors %0d", errors);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -245,6 +251,22 @@ module wdrr_tb;
   int full_mode [4];
   int chunks_received [4];
 
+  // state that each die held after the last chunk whose deltas it has all
+  // received, the lower bound of what its shadow may hold
+  logic [127:0] floor_state [4][256];
+  int floor_chunk [4];
+  bit shadow_check_on;
+  int shadow_writes;
+  logic [3:0] shadow_probes = '0;
+
+  // contention cycles of the ingress SRAM's port judged by its probe
+  bit ingress_probe_present = 1'b0;
+  // The probes that feed the shadow and ingress checks are compiled in, and
+  // the run given +inside, only outside the sign-off bench.
+  bit inside_checks;
+  int access_contention;
+  int read_contention;
+
   localparam int DIE_HEADER = 0;
   localparam int DIE_DELTA = 1;
   localparam int DIE_DRAW = 2;
@@ -294,6 +316,15 @@ module wdrr_tb;
   real core_release_time;
   bit core_released_once;
   longint loc_stall_until;
+
+  // R2-2 case: the row that chunks 2 and 3 write, and what the local die got
+  // for it with chunk 2
+  localparam int MERGE_ROW = 5;
+  localparam int MERGE_HIGH_ROW = 100;
+  localparam int MERGE_FILLER_DRAWS = 60;
+  logic [31:0] merge_tag;
+  logic [127:0] merge_seen;
+  bit merge_seen_valid;
 
   // probe chunk timing for the reset sweeps
   logic [31:0] probe_tag;
@@ -373,6 +404,126 @@ module wdrr_tb;
     reference_chunk[die] = -1;
     die_last[die] = -1;
     full_mode[die] = FULL_NEVER;
+    for (int row = 0; row < 256; row++) begin
+      floor_state[die][row] = '0;
+    end
+    floor_chunk[die] = -1;
+  endfunction
+
+  function automatic void floor_advance(int die, int chunk);
+    for (int row = 0; row < 256; row++) begin
+      floor_state[die][row] = reference[die][row];
+    end
+    floor_chunk[die] = chunk;
+  endfunction
+
+  // A shadow row may hold only what its die last received or a value that
+  // the row takes later in the stream, since a walk reads the master row
+  // only where every earlier write has landed and no later one has.
+  function automatic bit shadow_value_possible(int die, int row, logic [127:0] value);
+    logic [127:0] candidate;
+    int first;
+    candidate = floor_state[die][row];
+    if (value === candidate) begin
+      return 1'b1;
+    end
+    first = (floor_chunk[die] + 1 < chunks_accepted) ? chunk_state_start[floor_chunk[die] + 1] : state_count;
+    for (int i = first; i < state_count; i++) begin
+      if (int'(state_row[i]) == row) begin
+        for (int w = 0; w < 4; w++) begin
+          if (state_mask[i][w]) begin
+            candidate[32 * w +: 32] = state_words[i][32 * w +: 32];
+          end
+        end
+        if (value === candidate) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void shadow_probe_found(int queue);
+    shadow_probes[queue] = 1'b1;
+  endfunction
+
+  // A run that judged no shadow write has not run this check.
+  function automatic void shadow_summary();
+    if (!inside_checks) begin
+      $display("shadow writes not checked: the run has no probes (+inside)");
+      return;
+    end
+    if (shadow_probes != 4'b1111 || shadow_writes == 0) begin
+      fail($sformatf("shadow probes found %b, %0d shadow writes judged", shadow_probes, shadow_writes));
+    end
+    $display("shadow writes judged %0d", shadow_writes);
+  endfunction
+
+  // called by the probe in every state macro on each write
+  function automatic void shadow_written(int queue, logic [7:0] row, logic [127:0] value);
+    int die;
+    if (!shadow_check_on || suspended) begin
+      return;
+    end
+    shadow_writes++;
+    die = (int'(die_id) + queue) % 4;
+    if ($isunknown(row)) begin
+      fail($sformatf("shadow %0d (die %0d) written at an unknown row", queue, die));
+    end else if (!shadow_value_possible(die, int'(row), value)) begin
+      fail($sformatf("shadow %0d (die %0d) row %0d written with %h, which the row neither held at the die's chunk %0d nor took later",
+                     queue, die, row, value, floor_chunk[die]));
+    end
+  endfunction
+
+  function automatic void ingress_probe_found();
+    ingress_probe_present = 1'b1;
+  endfunction
+
+  // Every run sends chunks with state and draw flits, so a run that judged
+  // no contention has not run this check.
+  function automatic void ingress_summary();
+    if (!inside_checks) begin
+      $display("ingress arbitration not checked: the run has no probes (+inside)");
+      return;
+    end
+    if (!ingress_probe_present) begin
+      $display("ingress arbitration not checked: the design has no cmd_ingress (flat netlist)");
+      return;
+    end
+    if (access_contention == 0 || read_contention == 0) begin
+      fail("ingress SRAM: the run judged no contention of a write and a read, or of both read streams");
+    end
+    $display("ingress contention judged: %0d write and read, %0d state and draw read", access_contention,
+             read_contention);
+  endfunction
+
+  // called by the ingress probe in each cycle in which the port's requests meet
+  function automatic void access_judged(bit expected_write, bit write_granted, bit read_granted);
+    string kind;
+    access_contention++;
+    kind = write_granted ? string'("write") : string'("read");
+    if (!write_granted && !read_granted) begin
+      fail("ingress SRAM: no access granted while a write and a read waited");
+    end else if (write_granted != expected_write) begin
+      fail($sformatf("ingress SRAM: %s granted while a write and a read waited, after a %s", kind, kind));
+    end
+  endfunction
+
+  function automatic void read_judged(bit expected_draw, bit draw_granted, bit after_reset);
+    string stream;
+    read_contention++;
+    stream = draw_granted ? string'("draw") : string'("state");
+    if (draw_granted != expected_draw) begin
+      if (after_reset) begin
+        fail($sformatf("ingress SRAM: %s read granted while both streams waited, first after reset", stream));
+      end else begin
+        fail($sformatf("ingress SRAM: %s read granted while both streams waited, after a %s read", stream, stream));
+      end
+    end
+  endfunction
+
+  function automatic void ingress_unknown();
+    fail("ingress SRAM: unknown request or grant after reset");
   endfunction
 
   function automatic void advance_reference(int die, int chunk);
@@ -544,6 +695,9 @@ module wdrr_tb;
     die_n_delta[die] = n_delta;
     die_full[die] = full;
     die_scan[die] = 0;
+    if (n_delta == 0) begin
+      floor_advance(die, chunk);
+    end
     if (n_delta > 0) begin
       die_phase[die] = DIE_DELTA;
     end else if (chunk_draws[chunk] > 0) begin
@@ -584,6 +738,10 @@ module wdrr_tb;
       fail($sformatf("die %0d chunk %0d row %0d: words %h, state is %h", die, chunk, row,
                      flit[255:128], reference[die][row]));
     end
+    if (die == int'(die_id) && row == MERGE_ROW && chunk_tag[chunk] == merge_tag) begin
+      merge_seen = flit[255:128];
+      merge_seen_valid = 1'b1;
+    end
     die_state[die][row] = flit[255:128];
     dirty[die][row] = 1'b0;
     die_count[die]++;
@@ -593,6 +751,7 @@ module wdrr_tb;
           dirty[die][r] = 1'b0;
         end
       end
+      floor_advance(die, chunk);
       die_count[die] = 0;
       if (chunk_draws[chunk] > 0) begin
         die_phase[die] = DIE_DRAW;
@@ -811,6 +970,7 @@ module wdrr_tb;
       end
     end
     core_reset_since_rise = 1'b1;
+    shadow_check_on = 1'b0;
     if (recovery) begin
       adapter_ignore = link_seen;
     end
@@ -910,6 +1070,10 @@ module wdrr_tb;
     transfer = cmd_valid && (cmd_ready === 1'b1);
     if (cmd_ready === 1'b1 && !suspended && core_released_once && core_cycle - core_release_cycle <= INIT_CYCLES) begin
       fail($sformatf("cmd_ready high %0d cycles after core reset", core_cycle - core_release_cycle));
+    end
+    // shadows are judged once the state clearing after reset is done
+    if (!shadow_check_on && !suspended && core_released_once && core_rst_n && cmd_ready === 1'b1) begin
+      shadow_check_on = 1'b1;
     end
     if (transfer && !suspended) begin
       parse_flit(cmd_data);
@@ -1050,12 +1214,17 @@ module wdrr_tb;
   endfunction
 
   // In scan mode the adapter side runs on the same edges as the core side.
+  // While the ports are frozen the bench drives nothing new.
+  bit ports_frozen;
+
   always @(posedge core_clk) begin
     core_cycle++;
-    core_edge();
-    if (scan_mode) begin
-      d2d_cycle++;
-      d2d_edge();
+    if (!ports_frozen) begin
+      core_edge();
+      if (scan_mode) begin
+        d2d_cycle++;
+        d2d_edge();
+      end
     end
   end
 
@@ -1293,6 +1462,45 @@ module wdrr_tb;
     append_random_chunks(count);
     stream_limit = stream_len;
     driver_restart = 1'b1;
+  endfunction
+
+  // directed chunks, written word by word. The bounds are zero, so under the
+  // zero matrix every such chunk is of the all class.
+  function automatic void append_chunk_header(int states, int draws, logic [31:0] tag);
+    logic [255:0] flit;
+    flit = random_flit();
+    flit[3:0] = 4'd1;
+    flit[9:4] = 6'(states);
+    flit[21:10] = 12'(draws);
+    flit[63:32] = tag;
+    append_flit(flit);
+    append_flit('0);
+  endfunction
+
+  function automatic void append_state_flit(int row, logic [127:0] words);
+    logic [255:0] flit = '0;
+    flit[7:0] = 8'(row);
+    flit[11:8] = 4'hF;
+    flit[255:128] = words;
+    append_flit(flit);
+  endfunction
+
+  function automatic void append_draw_flits(int draws);
+    logic [255:0] flit;
+    for (int i = 0; i < draws; i++) begin
+      flit = random_flit();
+      flit[255:248] = 8'(epoch);
+      append_flit(flit);
+    end
+  endfunction
+
+  // Every word of the row tells its row and version, and none is zero.
+  function automatic logic [127:0] row_value(int row, int version);
+    logic [127:0] value;
+    for (int w = 0; w < 4; w++) begin
+      value[32 * w +: 32] = {8'hC0 + 8'(version), 8'(row), 8'(w), 8'h5A};
+    end
+    return value;
   endfunction
 
   // model vectors
@@ -1699,6 +1907,136 @@ module wdrr_tb;
     finish_phase(3000, "functional clocks after scan clock");
   endtask
 
+  // R2-2 with die 1 local. A filler chunk of 60 draw flits takes die 1's
+  // queue, so chunk 1's walk over rows 100 to 131 stops near row 100 while
+  // loc_ready is low. Chunks 2 and 3 then write B and C to row 5, and die 1
+  // must still draw chunk 2 with B.
+  task automatic run_merge_race();
+    longint start;
+    set_knobs_prompt();
+    apply_overrides();
+    assert_resets(1'b1, 1'b1, 1'b0);
+    stream_len = 0;
+    stream_pos = 0;
+    append_chunk_header(32, 0, next_tag());
+    append_state_flit(MERGE_ROW, row_value(MERGE_ROW, 1));
+    for (int i = 0; i < 31; i++) begin
+      append_state_flit(MERGE_HIGH_ROW + i, row_value(MERGE_HIGH_ROW + i, 1));
+    end
+    stream_limit = stream_len;
+    driver_restart = 1'b1;
+    hold_minimum();
+    release_resets();
+    finish_phase(4000, "merge race: older values");
+
+    // filler and chunk 1, with die 1 held
+    loc_hold = 1'b1;
+    append_chunk_header(0, MERGE_FILLER_DRAWS, next_tag());
+    append_draw_flits(MERGE_FILLER_DRAWS);
+    append_chunk_header(32, 0, next_tag());
+    for (int i = 0; i < 32; i++) begin
+      append_state_flit(MERGE_HIGH_ROW + i, row_value(MERGE_HIGH_ROW + i, 2));
+    end
+    stream_limit = stream_len;
+    start = core_cycle;
+    while (stream_pos < stream_limit && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (stream_pos < stream_limit) begin
+      fail("merge race: cmd did not take chunk 1 with die 1 held");
+    end
+    wait_core(200);
+
+    // chunks 2 and 3 once chunk 1's walk has long started
+    merge_tag = next_tag();
+    append_chunk_header(1, 0, merge_tag);
+    append_state_flit(MERGE_ROW, row_value(MERGE_ROW, 2));
+    append_chunk_header(1, 0, next_tag());
+    append_state_flit(MERGE_ROW, row_value(MERGE_ROW, 3));
+    stream_limit = stream_len;
+
+    start = core_cycle;
+    while (stream_pos < stream_limit && core_cycle - start < 2000) begin
+      @(posedge core_clk);
+    end
+    if (stream_pos < stream_limit) begin
+      fail("merge race: cmd did not take chunks 2 and 3 with die 1 held");
+    end
+    wait_core(200);
+    $display("[%0.3f ns] merge race: chunks 2 and 3 in with die 1 held, %0d chunks in all", $realtime,
+             chunks_accepted);
+    loc_hold = 1'b0;
+    finish_phase(4000, "merge race");
+    if (!merge_seen_valid) begin
+      fail($sformatf("merge race: die 1 got no delta for row %0d with chunk 2", MERGE_ROW));
+    end else if (merge_seen !== row_value(MERGE_ROW, 2)) begin
+      fail($sformatf("merge race: die 1 drew chunk 2 of the race with row %0d = %h, chunk 2 wrote %h and chunk 3 %h",
+                     MERGE_ROW, merge_seen, row_value(MERGE_ROW, 2), row_value(MERGE_ROW, 3)));
+    end
+  endtask
+
+  // With scan_mode high and scan_clk held low nothing may move while the
+  // functional clocks run. Flits wait in the crossing FIFO and in the local
+  // queue with loc_ready high, so a domain still on its functional clock
+  // sends them.
+  localparam int SCAN_HOLD_EDGES = 80;
+
+  task automatic scan_hold_phase();
+    logic [257:0] core_outputs;
+    logic [259:0] d2d_outputs;
+    bit core_moved = 1'b0;
+    bit d2d_moved = 1'b0;
+    set_knobs_prompt();
+    wait_link_ready();
+
+    // flits for every die, with the d2d clock stopped and the local port held
+    loc_hold = 1'b1;
+    d2d_clock_enable = 1'b0;
+    wait_core(4);
+    append_chunk(1, 12, next_tag(), 1'b0);
+    stream_limit = stream_len;
+    wait_core(80);
+
+    wait_clocks_low();
+    ports_frozen = 1'b1;
+    loc_ready = 1'b1;
+    functional_in_scan = 1'b1;
+    scan_mode = 1'b1;
+    d2d_clock_enable = 1'b1;
+    #0.1;
+    core_outputs = {cmd_ready, loc_valid, loc_data};
+    d2d_outputs = {d2d_link_up, d2d_valid, d2d_dest, d2d_data};
+    $display("[%0.3f ns] scan hold: scan_clk low, functional clocks running, loc_valid %b d2d_valid %b",
+             $realtime, loc_valid, d2d_valid);
+    for (int i = 0; i < SCAN_HOLD_EDGES; i++) begin
+      @(posedge core_clk or posedge d2d_clk);
+      #0.05;
+      if (!core_moved && {cmd_ready, loc_valid, loc_data} !== core_outputs) begin
+        core_moved = 1'b1;
+        fail($sformatf("scan hold: core port moved with scan_clk low (cmd_ready %b loc_valid %b)", cmd_ready, loc_valid));
+      end
+      if (!d2d_moved && {d2d_link_up, d2d_valid, d2d_dest, d2d_data} !== d2d_outputs) begin
+        d2d_moved = 1'b1;
+        fail($sformatf("scan hold: d2d port moved with scan_clk low (d2d_link_up %b d2d_valid %b d2d_dest %0d)",
+                       d2d_link_up, d2d_valid, d2d_dest));
+      end
+    end
+
+    wait_clocks_low();
+    scan_mode = 1'b0;
+    functional_in_scan = 1'b0;
+    ports_frozen = 1'b0;
+    loc_hold = 1'b0;
+    finish_phase(4000, "after scan mode with scan_clk low");
+  endtask
+
+  task automatic run_scan_hold();
+    set_knobs_prompt();
+    first_reset(1'b1, "");
+    finish_phase(10000, "start");
+    scan_hold_phase();
+  endtask
+
   // runs
 
   // knob overrides for diagnosis
@@ -1894,6 +2232,7 @@ module wdrr_tb;
       clock_stop_event(i % 2, (i / 2) % 4, (i % 3) != 1, (i % 3) != 0);
     end
     scan_clock_phase();
+    scan_hold_phase();
   endtask
 
   // bench state from any start
@@ -1938,12 +2277,21 @@ module wdrr_tb;
     token_hold_die = -1;
     adapter_ignore = 1'b0;
     probe_tag = 32'hFFFFFFFF;
+    merge_tag = 32'hFFFFFFFF;
+    merge_seen = '0;
+    merge_seen_valid = 1'b0;
+    ports_frozen = 1'b0;
+    functional_in_scan = 1'b0;
     probe_accept_time = -1.0;
     probe_first_time = -1.0;
     probe_last_time = -1.0;
     probe_dies_done = 0;
     last_progress_cycle = 0;
     flits_out = 0;
+    shadow_check_on = 1'b0;
+    shadow_writes = 0;
+    access_contention = 0;
+    read_contention = 0;
     for (int d = 0; d < 4; d++) begin
       die_epoch(d);
       die_chunk[d] = 0;
@@ -1983,12 +2331,17 @@ module wdrr_tb;
     end
     if ($value$plusargs("cases=%s", cases_directory)) begin
     end
+    inside_checks = $test$plusargs("inside");
     random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h01000193);
     if (random_state == 0) begin
       random_state = 32'h1;
     end
     initialize();
     die_id = 2'(random_below(4));
+    // the R2-2 case is written for die 1 as the local die
+    if (test_name == "merge_race") begin
+      die_id = 2'd1;
+    end
     if ($value$plusargs("die_id=%d", die_id)) begin
     end
     d2d_phase = 0.1 + random_below(700) / 1000.0;
@@ -2019,6 +2372,8 @@ module wdrr_tb;
       "d2d_reset": run_d2d_reset();
       "both_resets": run_both_resets();
       "clock_stop": run_clock_stop();
+      "merge_race": run_merge_race();
+      "scan_hold": run_scan_hold();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
