@@ -213,10 +213,12 @@ Findings
        the ingress read priority.
      - medium
      - The bench compares every shadow write with what that die may hold. The
-       plan now states the ingress port's arbitration, and a bound check in
-       the bench holds the RTL to it.
-     - The shadow check in every run; the ingress order check; each seen to
-       fail on its mutant (``make bench-faults``).
+       plan now states the ingress port's arbitration, and the bench holds the
+       RTL to it. Both checks read probes inside the design, which the
+       sign-off's bench may not, so they run in ``make bench-inside``, and the
+       sign-off's mutant check still counts both mutants as survivors.
+     - ``make bench-inside``; each check seen to fail on its mutant
+       (``make bench-faults``).
    * - R3-4
      - No directed case forced the merge race of R2-2.
      - medium
