@@ -338,9 +338,12 @@ check-clock: $(FINAL_DEF)
 PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside \
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
 
+# SIGNOFF_ARGS=--record writes runs/signoff.csv in the same run.
+SIGNOFF_ARGS ?=
+
 signoff: layout views
 	status=0; \
-	signoff run -j $(THREADS) $(CONFIG) || status=1; \
+	signoff run -j $(THREADS) $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	results=""; \
 	for check in $(PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; status=1; fi; \
