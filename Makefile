@@ -30,7 +30,7 @@ PLACED_ODB := $(RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_WORK)/placed.def
 PLACED_NETLIST := $(FLOW_WORK)/placed.v
 
-.PHONY: views check-views check-views-faults all synth floorplan globalplace place cts route finish layout placed check-placed \
+.PHONY: picture views check-views check-views-faults all synth floorplan globalplace place cts route finish layout placed check-placed \
   check-floorplan check-floorplan-faults check-clock check-vt power-sources check-power-sources signoff-quick early crossings signoff ci clean FORCE
 FORCE:
 
@@ -337,6 +337,12 @@ check-clock: $(FINAL_DEF)
 
 PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside \
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
+
+# layout picture for the README, drawn from the routed DEF
+picture: $(FINAL_DEF)
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
 
 # SIGNOFF_ARGS=--record writes runs/signoff.csv in the same run.
 SIGNOFF_ARGS ?=

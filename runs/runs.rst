@@ -130,3 +130,15 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - 75 edges at global route
      - 0
      - :doc:`006_clock_and_closure`
+   * - closure
+     - c478ab6, clean checkout
+     - routed, ECO, GDS, views, whole sign-off (SIGNOFF PASS) and project
+       checks
+     - 70,202
+     - 11,272
+     - +80.0 (sign-off, func SS)
+     - 0
+     - +8.3 func, +5.9 shift (sign-off)
+     - not read
+     - 0
+     - :doc:`007_closure`
