@@ -1,79 +1,466 @@
 Integration notes
 =================
 
-Wimberley-DRR is delivered as a hard block, ``wimberley_drr``, with its GDS,
-its netlist, LEF and Liberty views at the SS, TT and FF corners, its
-parasitics and its constraints for the ``func`` and ``shift`` modes. One
-instance sits on each die. This page lists what the die top must provide.
+Wimberley-DRR comes to the die top as a flat hard block, ``wimberley_drr``,
+of 262.602 x 187.92 um with a keep-out at its north-east corner. One instance
+sits on each die. The front end feeds it from the west, the local die's
+receiver takes its output on the south, and the die-to-die adapter at the die
+edge connects on the east. This page gives what the top must provide and what
+it must not do. What the ports carry is specified in :doc:`interface`, and
+:doc:`plan` derives the sizes and margins.
 
-Clocks and resets
------------------
+Unless a table names another source, its figures come from the closure run
+(commit c478ab6), ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
+checkout: its routed layout, its whole sign-off
+(``build/signoff/wimberley_drr/report.json`` and its timing reports) and the
+project checks that follow it. The README gives the block's sign-off status.
 
-=============  ==================================================================
-Signal         Requirement on the top
-=============  ==================================================================
-core_clk       1.0 GHz from the die PLL, on the north edge over the block's middle
-d2d_clk        1.25 GHz adapter word clock, asynchronous to core_clk, east edge
-scan_clk       100 MHz from the tester, south edge, used only in scan shift
-core_rst_n     asynchronous, low for at least 8 edges of each functional clock
-d2d_rst_n      asynchronous, low for at least 8 edges of each functional clock
-die_id         static, stable while core_rst_n is high
-scan_mode      0 in functional operation, 1 in scan shift
-=============  ==================================================================
+Clocks
+------
 
-Both functional clocks must run throughout each reset, and both resets must
-be applied together at power-up. The clock roots of the
-block's trees have their insertion delay stated in the Liberty views.
+==========  ==========  ==================  ======  ==========================  =====
+Clock       Pin         Source              Period  Uncertainty, setup / hold   Mode
+==========  ==========  ==================  ======  ==========================  =====
+core_clk    north, M5   die PLL             1.0 ns  30 / 10 ps                  func
+d2d_clk     east, M4    adapter word clock  0.8 ns  25 / 10 ps                  func
+scan_clk    south, M5   tester              10 ns   30 / 10 ps                  shift
+==========  ==========  ==================  ======  ==========================  =====
+
+core_clk and d2d_clk are asynchronous. The block assumes nothing about their
+phase or whether they share a source. Every path between them ends in a
+two-stage synchronizer or is a FIFO word read behind a synchronized pointer,
+and the constraints bound each one with set_max_delay of 800 ps
+(-ignore_clock_latency) and no hold check. The top's own timing must keep these
+bounds. Clock groups or false paths in their place would leave the FIFO words
+untimed. The uncertainties are what the block was timed with, so a source
+with more jitter at the pin needs the block timed again.
+
+Each functional clock passes a clock mux at the root of its tree, which
+selects scan_clk while scan_mode is high (see Scan). The trees start at the
+mux, which is placed next to its clock pin. The core_clk mux drives only the
+root buffer of the register tree and one root buffer for the macro branches
+of the skew schedule. The muxes are plain AND-OR gates without glitch
+protection, so scan_mode must change only while core_clk, d2d_clk and
+scan_clk are all held low.
+
+core_clk insertion, as the target defines it, is the late arrival at the
+latest register or macro clock pin, counted from the core_clk port at SS with
+the 5% derate. The clock check (``make check-clock``) of the closure run gives
+324.0 ps over 16,402 register and macro clock pins, against the target of
+350 ps, and 252.6 ps at TT and 218.0 ps at FF. The clock arrival in the table
+below is sign-off's figure, the mean arrival at the port registers, so it is
+smaller than the insertion.
+
+Port budgets count from the mean clock arrival at the block's port registers,
+not from the clock pin. The top must clock the neighbours' port registers at
+that arrival, or take the difference out of its own share of the budget. The
+Liberty views carry the insertion inside their arcs.
+
+Mean clock arrival at the port registers, from the pin, and the spread of the
+port registers around that mean:
+
+==========  ============================  ======================================
+Clock       Mean arrival SS / TT / FF     Port registers from the mean SS / TT / FF
+==========  ============================  ======================================
+core_clk    286.0 / 222.9 / 189.8 ps      9.8 / 13.3 / 15.8 ps (1,103 registers)
+d2d_clk     284.9 / 215.4 / 177.4 ps      1.7 / 1.6 / 1.7 ps (268 registers)
+scan_clk    329.2 / 243.7 / 199.1 ps      38.3 / 28.4 / 21.7 ps (560 registers)
+==========  ============================  ======================================
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each pin enters a two-stage
+synchronizer in each clock domain, so both sides of every crossing see either
+reset.
+
+=============  ======  ==================================================
+Reset          Domain  Minimum low time
+=============  ======  ==================================================
+core_rst_n     core    8 rising edges of core_clk and 8 of d2d_clk
+d2d_rst_n      d2d     8 rising edges of core_clk and 8 of d2d_clk
+=============  ======  ==================================================
+
+At the nominal clocks the minimum is 8 ns. Both functional clocks must run
+throughout every reset, because a clock that stops during the reset can leave
+the synchronous reset unseen. At power-up, and after scan, both pins must be
+low together for the minimum time, since the crossing's pointers start from a
+known value only when both sides are reset at once. Otherwise either pin may
+fall or rise at any time, without regard to either clock, and the two may be
+released in either order.
+
+After core_rst_n rises, the block writes zeros into the state and the four
+shadows, which takes 256 core_clk cycles plus the synchronizers. cmd_ready
+stays low until that is done and the link state has settled. d2d_link_up rises
+some cycles after both domains are out of reset and the state is cleared.
+
+No port offers or accepts a transfer while the logic behind it is in reset.
+cmd_ready and loc_valid are forced low by core_rst_n, and d2d_valid by
+d2d_rst_n, through gates after the last register, so they fall before any
+clock edge. The delay from the pin at SS, from the sign-off timing of the
+closure run (commit c478ab6):
+
+===========================  =========
+Path                         Delay, SS
+===========================  =========
+core_rst_n to cmd_ready      157 ps
+core_rst_n to loc_valid      161 ps
+d2d_rst_n to d2d_valid       127 ps
+===========================  =========
+
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - What the block does
+     - What the neighbours must do
+   * - core_rst_n alone
+     - Every chunk in flight is dropped and sequence numbers restart at 0. The
+       state, the shadows, the configuration and the retire window are
+       cleared. The d2d side drops every flit not yet sent and lowers
+       d2d_link_up.
+     - The front end and the local receiver are reset with it. The adapter
+       discards what it holds, and every die clears its state to zeros.
+   * - d2d_rst_n alone
+     - d2d_link_up falls. Flits not yet sent are lost, remote credits return to
+       zero and remote tokens are ignored until the link is up again. Every
+       remote queue is emptied with the rest of any chunk being written to it,
+       and every chunk counts as retired by the remote dies. The remote shadows
+       become invalid, so the first chunk for each remote die after the link
+       comes up carries the full state. While the link is down, chunks go to
+       the local die alone, and local traffic goes on throughout.
+     - The adapter discards what it holds. The remote dies finish or discard
+       every chunk from before the fall and send no token for it.
+   * - Both
+     - As core_rst_n alone.
+     - As core_rst_n alone.
 
 Requirements on the neighbours
 ------------------------------
 
-The router's reset and link behaviour, described in :doc:`interface`, relies
-on the following.
+The block's reset and link behaviour relies on these rules, which the top
+must make the neighbours keep.
 
+- The front end and the local die's receiver are reset whenever core_rst_n
+  falls, and leave reset no earlier than the block (:doc:`design_review`,
+  R2-6). cmd_ready and loc_valid fall with core_rst_n before any clock edge,
+  so a transfer in the cycle of the fall may be seen by only part of the
+  neighbour's logic, and the neighbour's own reset clears that disagreement.
 - The adapter discards every flit and every partial chunk that it holds
   whenever d2d_link_up falls, whatever the cause, and announces its buffer
   space as credit pulses only after d2d_link_up rises. It holds at most 64
   flits per destination die.
-- Once d2d_link_up falls, for whatever reason, no remote die sends a token
-  for a chunk it received before the fall, and before credits are announced
-  after the rise each remote die has finished or discarded every such chunk.
+- Once d2d_link_up falls, no remote die sends a token for a chunk it received
+  before the fall. Before credits are announced after the rise, each remote
+  die has finished or discarded every such chunk.
 - Each die clears its copy of the state to zeros after that discard, and
-  whenever the router's core reset is applied, before credits are announced.
-- The front end and the local die's receiver are reset whenever core_rst_n
-  falls, and leave reset no earlier than the router. cmd_ready and loc_valid
-  fall with core_rst_n before any clock edge, so a transfer in the cycle of
-  the reset's fall may be seen by only part of the neighbour's logic.
+  whenever the block's core reset is applied, before credits are announced.
 
 Port timing
 -----------
 
-=============  ============  ===========================================
-Ports          Clock         Budget outside the block (input and output)
-=============  ============  ===========================================
-cmd_*          core_clk      400 ps
-loc_*          core_clk      450 ps
-d2d_*          d2d_clk       440 ps
-die_id         core_clk      400 ps
-every port     scan_clk      40% of the period in shift
-=============  ============  ===========================================
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's port registers. An input may settle as late as its maximum
+input delay after that edge and may change at the edge itself. An output
+settles by the period less its maximum output delay and holds its old value
+until after the edge. The slack is what the block leaves unused of its own
+part, at the worst bit of the group, so it is the margin behind each of these
+guarantees.
 
-Budgets count from the mean clock arrival at the block's registers. Inputs are
-assumed driven by BUFx4_ASAP7_75t_R, and each output drives 8 fF.
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 16 24 14
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget max / min
+     - Block side
+     - Slack, setup SS / hold FF
+   * - cmd_valid, cmd_data
+     - in
+     - core_clk
+     - 400 / 0 ps
+     - skid buffer and parser registers
+     - +127.6 / +12.9 ps
+   * - cmd_ready
+     - out
+     - core_clk
+     - 400 / 0 ps
+     - register, forced low by core_rst_n
+     - +346.0 / +88.0 ps
+   * - loc_ready, loc_token
+     - in
+     - core_clk
+     - 450 / 0 ps
+     - issue and retire logic
+     - +80.0 / +16.9 ps
+   * - loc_valid, loc_data
+     - out
+     - core_clk
+     - 450 / 0 ps
+     - registers, loc_valid forced low by core_rst_n
+     - +221.0 / +77.3 ps
+   * - d2d_credit, d2d_token
+     - in
+     - d2d_clk
+     - 440 / 0 ps
+     - one register per bit
+     - +125.6 / +9.7 ps
+   * - d2d_link_up, d2d_valid, d2d_dest, d2d_data
+     - out
+     - d2d_clk
+     - 440 / 0 ps
+     - registers, d2d_valid forced low by d2d_rst_n
+     - +154.9 / +49.7 ps
+   * - core_rst_n, d2d_rst_n
+     - in
+     - none
+     - every path within 800 ps, no hold check
+     - synchronizers and the three gated outputs
+     - +189.4 / none
+   * - die_id
+     - in
+     - static
+     - every path within 800 ps, no hold check
+     - registers of both domains
+     - +269.4 / none
+   * - scan_in
+     - in
+     - none in func
+     - every path within 800 ps, no hold check
+     - first flop of each chain
+     - +536.4 / none
+   * - scan_out
+     - out
+     - core_clk and d2d_clk
+     - 400 / 0 ps against each
+     - last flop of each chain, through a buffer
+     - +215.6 / +41.8 ps
+
+The slacks are from the func mode. No port path passes through an SRAM
+macro. Each input is timed as driven by a BUFx4_ASAP7_75t_R and each output
+as loaded with 8 fF. The top's own timing with the block's views uses its
+real drivers and loads.
+
+die_id is tied to the die's number and may change only while core_rst_n is
+low. In functional operation scan_mode and scan_en are held at 0, and
+scan_out carries no data. Shift-mode budgets are given under Scan.
+
+Floorplan and pins
+------------------
+
+Coordinates are in um from the block's south-west corner (``6_final.def`` of
+the closure run, commit c478ab6).
+
+==========  ==============================================================
+Item        Extent
+==========  ==============================================================
+Outline     262.602 x 187.92, 49,348 um2
+Core        1.08 inside the outline, 260.442 x 185.76
+Keep-out    from (196.398, 124.605) to the north-east corner (262.602,
+            187.92), 66.204 x 63.315
+==========  ==============================================================
+
+The keep-out is for the die's PLL and process monitor, which the top places
+there. It holds nothing of the block on any layer: no cell, pin, signal wire
+or supply strap. Outside the keep-out, M1 to M7 over the block belong to the
+block, and the top must place no cell and route no wire on them. M8 and M9
+over the whole block belong to the top's grid.
+
+Pins stand on the die edge, 0.192 um deep and 0.024 um wide, on the kit's M4
+and M5 tracks. Positions are pin centres. Pins are listed from the south end
+of the west and east edges and from the west end of the south edge, and each
+bus runs from bit 0 in the same direction.
+
+======  =====  ==================================================  =======================  ======
+Edge    Layer  Pins, in order                                      Span                     Pitch
+======  =====  ==================================================  =======================  ======
+West    M4     die_id[1:0], core_rst_n, cmd_valid, cmd_ready,      y = 12.252 to 99.612     0.336
+               cmd_data[255:0]
+South   M5     loc_valid, loc_ready, loc_token, loc_data[255:0]    x = 58.812 to 145.5      0.336
+South   M5     scan_clk, scan_mode, scan_en, scan_in[31:0],        x = 149.244 to 234.78    1.296
+               scan_out[31:0]
+East    M4     d2d_clk, d2d_rst_n, d2d_link_up, d2d_valid,         y = 56.94 to 121.5       0.24
+               d2d_dest[1:0], d2d_credit[3:0], d2d_token[3:0],
+               d2d_data[255:0]
+North   M5     core_clk, over the channel between the master and   x = 86.076
+               shadow 2
+======  =====  ==================================================  =======================  ======
 
 Power
 -----
 
-The block's supply pins are its M7 straps, vertical, 0.544 um wide, one per
-net every 10.8 um. The top's M8 straps must cross them at a pitch of 21.6 um
-per net or less, and the block's IR drop is judged with the supply fed at
-those crossings (:doc:`plan` derives the pitches). The block's share of the IR budget is 2% of the
-supply per rail, and the top's own drop adds to it. Signals use M1 to M7. M8
-and M9 over the block belong to the top's grid.
+The block has one supply, VDD and VSS. Its supply pins are vertical M7 straps,
+which the top's horizontal M8 straps must cross and connect to.
 
-Keep-out
---------
+===================  ===========================  ===========================
+Strap                VDD                          VSS
+===================  ===========================  ===========================
+Layer and width      M7, 0.544 um                 M7, 0.544 um
+Number and pitch     24, every 10.8 um            24, every 10.8 um
+First and last       x = 3.348 and 251.748 um     x = 2.580 and 250.980 um
+Length               y = 1.071 to 186.849 um      y = 1.071 to 186.849 um
+Below the keep-out   the six from x = 197.748 um  the six from x = 196.980 um
+                     stop at y = 124.533 um       stop at y = 124.533 um
+===================  ===========================  ===========================
 
-The north-east corner of the block, a quarter of its width by a third of its
-height, is kept free of cells, pins and wires for the die's PLL and process
-monitor.
+The top's M8 straps of each net must cross at a pitch of 21.6 um or less. The
+block's IR drop was judged with each net fed at every crossing of its M7
+straps with lines at y = 5.4 + 21.6 k um, from 5.4 to 178.2 um
+(``signoff/wimberley_drr.sources.toml``, written by ``make power-sources``).
+The analysis feeds both nets on the same lines, so the top's VDD and VSS
+straps should stand side by side at each of them. :doc:`plan` derives the
+strap pitches.
+
+The limit is 2% of the supply per rail. The drops of the block and of the top
+add, so what the block uses of the 2% is no longer available to the top's grid
+from the die supply down to the crossings.
+
+========  =======  ======  ================  ========================================
+Rail      Drop     Share   Left of the 2%    Worst place
+========  =======  ======  ================  ========================================
+VDD       9.05 mV  1.29%   0.71%, 4.95 mV    u_tracker.u_state_shadow1, (48.5, 144.7)
+VSS       8.78 mV  1.25%   0.75%, 5.22 mV    u_tracker.u_state_shadow1, (48.5, 144.7)
+========  =======  ======  ================  ========================================
+
+The drop is static, at the typical corner (0.70 V), with the power of the
+bench's sustained workload (``workload``, seed 1) at TT. Each macro's own
+power on the workload, from its typical view, is raised by the full-load
+figure that the IR analysis assumes.
+
+=======================  ========================  ===========================
+Power                    Assumed at full load      Counted in the IR analysis
+=======================  ========================  ===========================
+fakeram_256x128, five    8 mW each                 10.8 to 10.9 mW each
+fakeram7_64x256, five    6 mW each                 8.8 to 9.1 mW each
+All macros                                         98.7 mW
+Whole block                                        118.2 mW
+=======================  ========================  ===========================
+
+Scan
+----
+
+Every flop is a kit scan flop, and the flops form 32 chains, each within one
+clock domain and stitched by location after placement. The SRAMs are outside
+the chains. Chain *k* runs from scan_in[k] to scan_out[k]. The layout writes
+the order of every chain to ``scan_chains.txt`` in its results.
+
+==========  ========  ============  =================
+Chains      Domain    Flops each    Flops in all
+==========  ========  ============  =================
+0 to 30     core_clk  528 or 529    16,392
+31          d2d_clk   367           367
+==========  ========  ============  =================
+
+The longest chain takes 529 scan_clk cycles, 5.29 us at the shift frequency
+of 100 MHz.
+
+scan_mode and scan_en are used as follows.
+
+- scan_mode at 1 makes both clock muxes select scan_clk, so scan_clk clocks
+  every flop of both domains, and holds the synchronized resets inactive.
+  It changes only while all three clocks are held low.
+- scan_en at 1 makes every scan flop load its SI pin and enables every clock
+  gate, so the chains shift.
+- After scan, the flops hold arbitrary values, so the top applies both resets
+  together for the minimum time, as at power-up, before functional use.
+
+The ``shift`` mode holds scan_mode and scan_en at 1 by case analysis. Every
+input, scan_in included, has a budget of 4,000 ps (40% of the period) and a
+minimum of 0, and every output the same, against the mean scan_clk arrival.
+
+========================  =========  =========  =========
+Shift slack               SS         TT         FF
+========================  =========  =========  =========
+Setup                     +1,809 ps  +1,862 ps  +1,891 ps
+Hold                      +27.2 ps   +16.5 ps   +5.9 ps
+========================  =========  =========  =========
+
+The worst setup path runs from core_rst_n to loc_valid. The worst hold is at
+FF, from scan_in[12] into its chain's first flop. Neither scan_mode nor
+scan_en is timed, since both are constant in each mode. The tester changes
+scan_en only while scan_clk is low. Capture, with scan_mode at 1 and scan_en
+at 0, has no timing mode of its own in sign-off. The testbench runs chunks in
+that state (run ``clock_stop``), but no timing check covers it.
+
+Estimates
+---------
+
+The SRAM macros (fakeram_256x128 and fakeram7_64x256) have a typical timing
+and power view only. Sign-off reads that view at every corner, with the
+macros' own delays derated by 10% either way. So every figure through a macro
+is an estimate: the slack of paths into and out of the macros, the macros'
+arcs in the Liberty views, the power and the IR drop.
+
+===========================  ===========  ======
+Figure through a macro       Value        Corner
+===========================  ===========  ======
+Setup slack into a macro     +124.7 ps    SS
+Setup slack out of a macro   +241.7 ps    SS
+Hold slack into a macro      +40.8 ps     FF
+Hold slack out of a macro    +69.0 ps     SS
+Power on the workload        118.2 mW     TT
+IR drop, VDD / VSS           1.29% /      TT
+                             1.25%
+===========================  ===========  ======
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block to ``build/views``, and
+``make check-views`` checks them. The check requires the ports to agree across
+the LEF, the Liberty views, the netlists and the SPEF, reads the LEF into the
+router, and holds the Liberty port setup, hold and clock-to-output at SS and
+FF to within 5 ps of the block's own timing. In the closure run the largest
+difference was 1.03 ps (clock-to-output in ``shift`` at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - File
+     - Contents
+     - Use in the top
+   * - ``wimberley_drr.gds``
+     - the block's layout, macros included
+     - merged into the die's GDS for DRC, LVS and tape-out
+   * - ``wimberley_drr.v``
+     - the routed Verilog netlist with the stitched scan chains
+     - LVS of the die and test pattern generation
+   * - ``wimberley_drr_sim.v``
+     - the same netlist without physical-only cells (fill, taps, decaps)
+     - gate-level simulation of the die
+   * - ``wimberley_drr_scan_chains.txt``
+     - the order of every chain, from its scan input to its scan output
+     - test pattern generation
+   * - ``wimberley_drr_SS.spef``, ``wimberley_drr_TT.spef``,
+       ``wimberley_drr_FF.spef``
+     - extracted parasitics at SS, TT and FF
+     - flat timing of the die with the netlist
+   * - ``wimberley_drr.lef``
+     - outline, pins, the M7 supply straps and obstructions on M1 to M7
+       outside the keep-out, with the keep-out free on every layer and M8
+       and M9 free
+     - placement, routing and the M8 grid of the die
+   * - ``wimberley_drr_func_SS.lib``, ``wimberley_drr_func_TT.lib``,
+       ``wimberley_drr_func_FF.lib``
+     - timing models of the ``func`` mode at SS, TT and FF, with the clock
+       insertion inside the arcs
+     - the die's timing with the block as one cell
+   * - ``wimberley_drr_shift_SS.lib``, ``wimberley_drr_shift_TT.lib``,
+       ``wimberley_drr_shift_FF.lib``
+     - timing models of the ``shift`` mode at SS, TT and FF, with the clock
+       insertion inside the arcs
+     - the die's timing in scan shift
+   * - ``wimberley_drr_func.sdc``, ``wimberley_drr_shift.sdc``
+     - the constraints of each mode with the port budgets resolved to their
+       reference registers, and the skew schedule
+     - flat timing of the die, and the check of the port budgets
+
+The area in the Liberty views is the block's footprint (49,348 um2), and
+their leakage is added from the power report. Every arc through an SRAM rests
+on the macros' typical-only views, so it is an estimate (see Estimates).
