@@ -13,7 +13,7 @@ there. The layout came out with the same sign-off figures as run
 
 Verdict lines of the report::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (no lock beside this checkout; the line is shortened here)
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
   N/A   antenna      the kit has no antenna rules
