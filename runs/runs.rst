@@ -142,3 +142,15 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`007_closure`
+   * - release
+     - 1e3f9d6, clean checkout (release 1.0)
+     - routed, ECO, GDS, views, whole sign-off (SIGNOFF PASS), release bars
+       (SIGNOFF PASS), project checks, views check
+     - 70,202
+     - 11,272
+     - +80.0 (sign-off, func SS)
+     - 0
+     - +8.3 func, +5.9 shift (sign-off)
+     - not read
+     - 0
+     - :doc:`008_release`
