@@ -119,5 +119,9 @@ wimberley_drr_func.sdc                 7 kB
 wimberley_drr_shift.sdc                4 kB
 =====================================  ==========
 
-Later commits change only documents: the README, the integration notes and
-these records.
+``make check-views-faults`` on these views then showed that the planted
+setup fault's expected line in ``tests/views/run.sh`` named the value of
+run route-2 (330.82 ps, here 335.11 ps): the check failed the fault as it
+should, but the test did not recognise the line. The line now matches any
+value, and all seven planted faults fail the check on the release views.
+Later commits change only documents and that test.

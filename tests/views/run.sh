@@ -31,7 +31,7 @@ for fault in missing_port:'lef: port loc_token is missing' \
     wrong_direction:'port d2d_valid is input, the netlist.s is output' \
     obstruction_over_pin:'obstruction on M4 covers pin cmd_data\[0\]' \
     obstruction_on_m8:'obstructions on M8' \
-    setup_off:'port setup of cmd_valid (rise, core_clk) is 330' \
+    setup_off:'port setup of cmd_valid (rise, core_clk) is [0-9.]* ps, the block.s [0-9.]* ps, +200.00 ps apart' \
     missing_file:'wimberley_drr_TT.spef is missing' \
     unparsed_line:'shift_FF.lib: unparsed Liberty'; do
   name=${fault%%:*}
