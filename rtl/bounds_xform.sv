@@ -348,15 +348,19 @@ module bounds_xform
         assign entry_extent[e][r-4] = sum;
       end
 
+      logic done;
+
       always_ff @(posedge clk) begin
         if (rst) begin
-          entry_done[e][r] <= 1'b0;
+          done <= 1'b0;
         end else if (write) begin
-          entry_done[e][r] <= 1'b1;
+          done <= 1'b1;
         end else if (pop && (output_chunk[0] == 1'(e))) begin
-          entry_done[e][r] <= 1'b0;
+          done <= 1'b0;
         end
       end
+
+      assign entry_done[e][r] = done;
     end
   end
 

@@ -2,7 +2,8 @@
 // shadow, and a dirty flag per row and die. A state flit reads its master row,
 // merges its words on the next cycle and writes the row back, flagging the row
 // for every die when a word changes. When a chunk launches, each destination's
-// walk engine sends that die's flagged rows as deltas and updates its shadow.
+// walk engine sends that die's flagged rows as deltas and updates its shadow,
+// running ahead of the assembler by the depth of its delta buffer.
 module state_tracker
   import wdrr_pkg::tile_box_t;
 (
@@ -236,14 +237,25 @@ module state_tracker
   );
 
   // launch
+  // The walks start once the chunk's merges are done and its engines are
+  // free. The chunk then waits in launched until the assembler takes it,
+  // with the mask, full bits and delta counts of its launch, while its walks
+  // run ahead into their delta buffers.
   logic [3:0] launch_mask;
   logic       launch;
+  logic       handoff;
+  logic       launched;
+  logic [3:0] launched_mask;
+  logic [3:0] launched_full;
+  logic [8:0] launched_count [4];
+  logic [8:0] launch_count [4];
 
   assign launch_mask = own_mask & {{3{link_up}}, 1'b1};
-  assign ch_valid = pending & ~merge_valid & own_valid & ((~launch_mask | engine_free) == 4'hf);
-  assign launch = ch_valid & ch_ready;
-  assign own_ready = launch;
+  assign launch = pending & ~launched & ~merge_valid & own_valid & ((~launch_mask | engine_free) == 4'hf);
   assign engine_start = launch_mask & {4{launch}};
+  assign ch_valid = launched | launch;
+  assign handoff = ch_valid & ch_ready;
+  assign own_ready = handoff;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,25 +267,52 @@ module state_tracker
     end
   end
 
-  assign ch_seq = own_seq;
-  assign ch_mask = launch_mask;
-  assign ch_all = own_all;
-  assign ch_tiles = own_tiles;
-  assign ch_z_lo = own_z_lo;
-  assign ch_z_hi = own_z_hi;
-  assign ch_full = shadow_invalid & launch_mask;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      launched <= 1'b0;
+    end else begin
+      launched <= (launched | launch) & ~handoff;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (!launch_mask[k]) begin
-        ch_delta_count[k] = '0;
+        launch_count[k] = '0;
       end else if (shadow_invalid[k]) begin
-        ch_delta_count[k] = 9'd256;
+        launch_count[k] = 9'd256;
       end else begin
-        ch_delta_count[k] = counts[k];
+        launch_count[k] = counts[k];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      launched_full <= shadow_invalid & launch_mask;
+      launched_count <= launch_count;
+    end
+  end
+
+  // A chunk that waits for the assembler loses its remote dies when the link
+  // falls, since their walks are aborted and the link may be up again before
+  // the assembler takes it.
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      launched_mask <= launch_mask;
+    end else begin
+      launched_mask <= launched_mask & {{3{link_up}}, 1'b1};
+    end
+  end
+
+  assign ch_seq = own_seq;
+  assign ch_mask = launched ? launched_mask : launch_mask;
+  assign ch_all = own_all;
+  assign ch_tiles = own_tiles;
+  assign ch_z_lo = own_z_lo;
+  assign ch_z_hi = own_z_hi;
+  assign ch_full = launched ? launched_full : (shadow_invalid & launch_mask);
+  assign ch_delta_count = launched ? launched_count : launch_count;
 
   // A full walk clears its die's flags in the cycle after launch. Its own
   // walk ignores them, and no merge or clear can meet it in that cycle.

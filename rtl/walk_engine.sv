@@ -1,10 +1,12 @@
 // One die's walk over its dirty rows. Each step reads the master row and the
 // shadow row, and on the next cycle writes the master row into the shadow,
 // clears the row's flag, loads a delta with the words that differ and takes
-// the next dirty row from the search. A step starts only while the queue shows
-// space, so a delta is never lost once the shadow holds it. An invalid shadow
-// is walked over every row with every word.
-module walk_engine (
+// the next dirty row from the search. A step starts only while the delta
+// buffer has a place for it, so a delta is never lost once the shadow holds
+// it. An invalid shadow is walked over every row with every word.
+module walk_engine
+  import wdrr_pkg::DELTA_DEPTH;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         test_enable,
@@ -52,11 +54,11 @@ module walk_engine (
   logic       compare_valid;
   logic [7:0] compare_row;
 
-  // delta register
-  logic         out_valid;
-  logic [7:0]   out_row;
-  logic [3:0]   out_mask;
-  logic [127:0] out_words;
+  // delta buffer, oldest flit in slot 0
+  logic [DELTA_DEPTH-1:0] slot_valid;
+  logic [7:0]             slot_row [DELTA_DEPTH];
+  logic [3:0]             slot_mask [DELTA_DEPTH];
+  logic [127:0]           slot_words [DELTA_DEPTH];
 
   logic       read_fire;
   logic       search_found;
@@ -67,11 +69,27 @@ module walk_engine (
   logic [7:0] first_row;
   logic [3:0] word_differs;
 
-  // An aborting engine may still win a read, which its abort then drops.
-  assign request = walking & ~compare_valid & dl_ready;
+  // A read needs a place in the buffer by its compare cycle, so the last
+  // place counts only while its flit leaves. An aborting engine may still win
+  // a read, which its abort then drops.
+  assign request = walking & ~compare_valid & (~slot_valid[DELTA_DEPTH-1] | dl_ready);
   assign read_fire = request & grant;
   assign read_row = next_row;
-  assign free = ~walking & ~compare_valid & ~out_valid;
+
+  // The engine takes its next walk two cycles after its last compare, when
+  // the search no longer sees that row's flag. Its last deltas may still
+  // wait in the buffer, ahead of the new walk's.
+  logic compare_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      compare_seen <= 1'b0;
+    end else begin
+      compare_seen <= compare_valid;
+    end
+  end
+
+  assign free = ~walking & ~compare_valid & ~compare_seen;
 
   // The search started in the read cycle gives the next row in the compare
   // cycle. Nothing above next_row can be set while the walk runs, so the
@@ -212,15 +230,33 @@ module walk_engine (
     end
   end
 
-  // The read that fed this compare drained the delta register in the same
-  // cycle, so the register is always empty when a compare loads it.
+  // delta buffer
+  // A flit leaves slot 0 when the assembler takes it, and the rest move down
+  // one place. A compare loads the first place left empty after that.
+  logic                   take;
+  logic [DELTA_DEPTH-1:0] kept;
+  logic [DELTA_DEPTH-1:0] load;
+
+  assign take = slot_valid[0] & dl_ready;
+
+  always_comb begin
+    for (int i = 0; i < DELTA_DEPTH; i++) begin
+      if (take) begin
+        kept[i] = (i + 1 < DELTA_DEPTH) ? slot_valid[(i + 1) % DELTA_DEPTH] : 1'b0;
+      end else begin
+        kept[i] = slot_valid[i];
+      end
+    end
+    for (int i = 0; i < DELTA_DEPTH; i++) begin
+      load[i] = compare_valid & ~kept[i] & ((i == 0) || kept[(i + DELTA_DEPTH - 1) % DELTA_DEPTH]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || abort) begin
-      out_valid <= 1'b0;
-    end else if (compare_valid) begin
-      out_valid <= 1'b1;
-    end else if (dl_ready) begin
-      out_valid <= 1'b0;
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= kept | load;
     end
   end
 
@@ -228,20 +264,28 @@ module walk_engine (
 
   wdrr_clock_gate u_delta_gate (
     .clk         (clk),
-    .enable      (compare_valid | rst),
+    .enable      (compare_valid | take | rst),
     .test_enable (test_enable),
     .gated_clk   (delta_clk)
   );
 
   always_ff @(posedge delta_clk) begin
-    out_row <= compare_row;
-    out_mask <= word_differs | {4{full}};
-    out_words <= master_read_data;
+    for (int i = 0; i < DELTA_DEPTH; i++) begin
+      if (load[i]) begin
+        slot_row[i] <= compare_row;
+        slot_mask[i] <= word_differs | {4{full}};
+        slot_words[i] <= master_read_data;
+      end else if (take && (i + 1 < DELTA_DEPTH)) begin
+        slot_row[i] <= slot_row[(i + 1) % DELTA_DEPTH];
+        slot_mask[i] <= slot_mask[(i + 1) % DELTA_DEPTH];
+        slot_words[i] <= slot_words[(i + 1) % DELTA_DEPTH];
+      end
+    end
   end
 
-  assign dl_valid = out_valid & ~abort;
-  assign dl_row = out_row;
-  assign dl_mask = out_mask;
-  assign dl_words = out_words;
+  assign dl_valid = slot_valid[0] & ~abort;
+  assign dl_row = slot_row[0];
+  assign dl_mask = slot_mask[0];
+  assign dl_words = slot_words[0];
 
 endmodule

@@ -1,8 +1,17 @@
 package wdrr_pkg;
 
   // sizing
+`ifdef WDRR_LANES
+  localparam int LANES = `WDRR_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int FLIT_BITS = 256;
+
+  // Each walk engine buffers this many delta flits ahead of the assembler.
+  // Two lanes give a chunk per 12 cycles with one, so only the faster grades
+  // pay for the second.
+  localparam int DELTA_DEPTH = (LANES > 2) ? 2 : 1;
   localparam int SCAN_CHAINS = 32;
 
   // command packet types
