@@ -34,7 +34,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top wimberley_drr {*}$sources
+# the grade's defines, such as its lane count
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top wimberley_drr {*}$defines {*}$sources
 link_design wimberley_drr
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -27,7 +27,7 @@ export LIBERTY_FILES
 
 # synthesis
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl /opt/signoff/sdc.tcl
-SYNTH_SETTINGS = $(shell $(SYNTHESIS) --version 2>/dev/null | tail -1) $(LIBERTY_FILES)
+SYNTH_SETTINGS = $(RTL_DEFINES) $(shell $(SYNTHESIS) --version 2>/dev/null | tail -1) $(LIBERTY_FILES)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 	rm -rf $(SYNTH_DIR)/stages
@@ -42,12 +42,12 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.hash
 # end of an array in the RTL fails the target, since the proof would then
 # need golden_x: dont_care. The proof always runs with golden_x free, so the
 # x of a memory's write data when no port writes must not matter either.
-EQUIV_DIR := build/equivalence
+EQUIV_DIR := $(BUILD)/equivalence
 
 $(EQUIV_DIR)/in/ref.v: $(SYNTH_DIR)/inputs.hash
 	rm -rf $(EQUIV_DIR)/in
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTHESIS) ref --top wimberley_drr $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
+	$(SYNTHESIS) ref --top wimberley_drr $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $@ $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
