@@ -12,16 +12,31 @@ export THREADS
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# grades
+# A grade is one build of the same RTL: its design description gives the
+# lane count as a define, and it has its own outline, sign-off configuration
+# and build folder, so the grades build side by side.
+GRADES := wimberley_drr wimberley_drr_lanes3
+GRADE ?= wimberley_drr
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+DESIGN := $(if $(filter wimberley_drr,$(GRADE)),design.json,designs/$(GRADE).json)
+BUILD := build/$(GRADE)
+
+design_field = $(shell python3 scripts/design_field.py $(DESIGN) $(1))
+RTL_FILES ?= $(call design_field,files)
+RTL_DEFINES := $(call design_field,defines)
+export RTL_DEFINES
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-CONFIG := signoff/wimberley_drr.toml
+CONFIG := signoff/$(GRADE).toml
 
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/wimberley_drr.v
 
 FLOW_CONFIG ?= flow/config.mk
-FLOW_WORK ?= $(ROOT)/build/flow
+FLOW_WORK ?= $(ROOT)/$(BUILD)/flow
 STAMPS := $(FLOW_WORK)/stamps
 RESULTS := $(FLOW_WORK)/results/asap7/wimberley_drr/base
 LOGS := $(FLOW_WORK)/logs/asap7/wimberley_drr/base
@@ -67,8 +82,11 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_
 # The layout repeats exactly only at one thread count, so it keeps its own.
 LAYOUT_THREADS := 8
 
+# the grade's outline, its only input to the layout scripts beside the netlist
+GRADE_OUTLINE := flow/grades/$(GRADE).tcl
+
 FLOW_SETTINGS := DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
-  PROJECT_ROOT=$(ROOT) FUNC_SDC=$(ROOT)/$(FUNC_SDC) SHIFT_SDC=$(ROOT)/$(SHIFT_SDC) \
+  GRADE=$(GRADE) PROJECT_ROOT=$(ROOT) FUNC_SDC=$(ROOT)/$(FUNC_SDC) SHIFT_SDC=$(ROOT)/$(SHIFT_SDC) \
   SYNTH_NETLIST_FILES=$(ROOT)/$(SYNTH_NETLIST) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LAYOUT_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
@@ -78,7 +96,7 @@ FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile $(F
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(STAMPS)/floorplan.hash: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(sort $(FLOW_CONFIG) $(call stage_files,floorplan)),$(FLOW_SETTINGS))
+	$(call content_stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_OUTLINE) $(sort $(FLOW_CONFIG) $(call stage_files,floorplan)),$(FLOW_SETTINGS))
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.hash FORCE
 	$(call content_stamp,$< $(call stage_files,place))
@@ -147,7 +165,7 @@ check-placed: $(STAMPS)/place.done
 	grep -q '^placed design: pass' $(FLOW_WORK)/check_shift.log
 
 # floorplan and scan targets of the placed design
-FLOORPLAN_CHECK = CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=$(FLOW_CONFIG) \
+FLOORPLAN_CHECK = CHECK_OUTLINE=$(GRADE_OUTLINE) CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=$(FLOW_CONFIG) \
   CHECK_CHAINS=$(RESULTS)/scan_chains.txt
 
 check-floorplan: $(PLACED_DEF)
@@ -155,7 +173,7 @@ check-floorplan: $(PLACED_DEF)
 
 # the same check on copies of the placed design with planted faults
 check-floorplan-faults: $(PLACED_DEF)
-	tests/floorplan/run.sh $(PLACED_DEF) $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(FLOW_WORK)/floorplan_faults
+	CHECK_OUTLINE=$(GRADE_OUTLINE) tests/floorplan/run.sh $(PLACED_DEF) $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(FLOW_WORK)/floorplan_faults
 
 # threshold voltage shares of the placed netlist
 check-vt: $(PLACED_NETLIST)
@@ -166,7 +184,7 @@ check-vt: $(PLACED_NETLIST)
 # that the plan gives under "Power grid".
 M8_PITCH := 21.6
 M8_OFFSET := 5.4
-SOURCES := signoff/wimberley_drr.sources.toml
+SOURCES := signoff/$(GRADE).sources.toml
 
 power-sources: $(PLACED_DEF)
 	python3 scripts/power_sources.py $(PLACED_DEF) $(M8_PITCH) $(M8_OFFSET) > $(SOURCES)
@@ -178,7 +196,7 @@ check-power-sources: $(PLACED_DEF)
 # hand-off views: GDS, netlists, LEF, SPEF, Liberty and SDC
 # VIEW_RESULTS can name the results of another routed layout, and
 # VIEW_LAYOUT= then keeps make from building the flow's own first.
-VIEWS ?= build/views
+VIEWS ?= $(BUILD)/views
 VIEW_RESULTS ?= $(RESULTS)
 VIEW_LAYOUT ?= $(STAMPS)/finish.done
 VIEW_CORNERS := SS TT FF
@@ -264,7 +282,7 @@ BENCH_MODELS := $(sort $(wildcard tb/models/*.sv))
 
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS := $(RESULTS)/scan_chains.txt
-SCAN_DIR := build/scan
+SCAN_DIR := $(BUILD)/scan
 
 scan-shift: $(SCAN_NETLIST)
 	mkdir -p $(SCAN_DIR)
@@ -278,22 +296,22 @@ scan-shift: $(SCAN_NETLIST)
 scan-shift-faults: $(SCAN_NETLIST)
 	SIMULATE='$(SCAN_SIMULATE)' tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(KIT_MODELS) $(SCAN_DIR)/faults
 
-XCHECK_DIR := build/xcheck
+XCHECK_DIR := $(BUILD)/xcheck
 XCHECK_SOURCES = $(RTL_FILES) $(BENCH_MODELS) tests/xcheck/xcheck_tb.sv
 
 xcheck:
 	mkdir -p $(XCHECK_DIR)
-	$(XCHECK_SIMULATE) --top xcheck_tb $(XCHECK_SOURCES) > $(XCHECK_DIR)/sim.log 2>&1 \
+	$(XCHECK_SIMULATE) $(addprefix -D,$(RTL_DEFINES)) --top xcheck_tb $(XCHECK_SOURCES) > $(XCHECK_DIR)/sim.log 2>&1 \
 	  || { tail -25 $(XCHECK_DIR)/sim.log; exit 1; }
 	grep '^xcheck:' $(XCHECK_DIR)/sim.log
 	grep -q '^xcheck: pass' $(XCHECK_DIR)/sim.log
 
 xcheck-faults:
-	SIMULATE='$(XCHECK_SIMULATE)' tests/xcheck/run.sh $(XCHECK_DIR)/faults $(XCHECK_SOURCES)
+	SIMULATE='$(XCHECK_SIMULATE) $(addprefix -D,$(RTL_DEFINES))' tests/xcheck/run.sh $(XCHECK_DIR)/faults $(XCHECK_SOURCES)
 
 BUDGET_DEF ?= $(PLACED_DEF)
 BUDGET_NETLIST ?= $(PLACED_NETLIST)
-BUDGET_DIR := build/budgets
+BUDGET_DIR := $(BUILD)/budgets
 BUDGET_INPUTS = $(RESULTS)/2_floorplan.def $(RESULTS)/1_2_yosys.v $(BUDGET_DEF) $(BUDGET_NETLIST) $(KIT_LEFS)
 
 budgets: $(BUDGET_DEF) $(BUDGET_NETLIST)
@@ -306,25 +324,25 @@ budgets-faults: $(BUDGET_DEF) $(BUDGET_NETLIST)
 
 # The bench's shadow and ingress checks read probes inside the design, which
 # the sign-off bench may not hold, so they run here, with +inside.
-BENCH_DIR := build/bench
+BENCH_DIR := $(BUILD)/bench
 
 bench-inside:
-	tests/inside/run.sh $(BENCH_DIR)/inside
+	tests/inside/run.sh $(DESIGN) $(BENCH_DIR)/inside
 
 # the same bench on copies of the RTL with planted faults
 bench-faults: bench-inside
-	tests/bench/run.sh $(BENCH_DIR)/faults
+	tests/bench/run.sh $(DESIGN) $(BENCH_DIR)/faults
 
 # sign-off
 signoff-quick:
-	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/quick
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick
 
 early: $(PLACED_DEF)
-	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run -j $(THREADS) $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # the [[crossing]] entries against the placed netlist, before any routing
 crossings: $(PLACED_DEF)
-	signoff run -j $(THREADS) $(CONFIG) --only crossings -D layout=$(PLACED_DEF) --out build/signoff/crossings
+	signoff run -j $(THREADS) $(CONFIG) --only crossings -D layout=$(PLACED_DEF) --out $(BUILD)/signoff/crossings
 
 # The whole sign-off: the command on the routed design, then the project's
 # own checks on it. Every part runs, and any failure fails the target.
@@ -340,14 +358,33 @@ PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside \
 
 # layout picture for the README, drawn from the routed DEF
 picture: $(FINAL_DEF)
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=doc/$(GRADE).png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
 
-# SIGNOFF_ARGS=--record writes runs/signoff.csv in the same run.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv in the same run. make
+# signoff lays out every grade side by side, then signs them off one at a
+# time, since one sign-off run takes most of the memory.
 SIGNOFF_ARGS ?=
 
-signoff: layout views
+.PHONY: layouts signoff-grade
+layouts:
+	mkdir -p build; pids=(); \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory layout GRADE=$$grade > build/layout_$$grade.log 2>&1 & pids+=($$!); \
+	done; \
+	status=0; for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do tail -3 build/layout_$$grade.log; done; \
+	exit $$status
+
+signoff: layouts
+	status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+signoff-grade: layout views
 	status=0; \
 	signoff run -j $(THREADS) $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	results=""; \
@@ -355,14 +392,14 @@ signoff: layout views
 	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; status=1; fi; \
 	  results="$$results$${check%% *}: $$result"$$'\n'; \
 	done; \
-	echo "project checks:"; echo -n "$$results"; \
+	echo "project checks of $(GRADE):"; echo -n "$$results"; \
 	exit $$status
 
 ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_WORK) $(EQUIV_DIR)
+	rm -rf $(BUILD)
 
 # Murphi models of the link messages and the tracker pipeline, outside CI
 # (needs rumur from Debian's packages)
@@ -370,3 +407,10 @@ clean:
 model:
 	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) --no-print-directory -C model/murphi all
+
+# busy and waiting cycles per resource on the workload at 2, 3 and 4 lanes,
+# outside CI (runs/009_throughput)
+.PHONY: throughput
+throughput:
+	mkdir -p build/throughput
+	tests/throughput/run.sh build/throughput | tee build/throughput/summary.txt

@@ -34,6 +34,9 @@
     "rtl/wimberley_drr.sv"
   ],
   "inc": [],
+  "defines": {
+    "WDRR_LANES": 2
+  },
   "clocks": [
     {
       "port": "core_clk",

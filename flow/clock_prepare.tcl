@@ -26,6 +26,11 @@ foreach port {core_clk d2d_clk} {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
   $mux setLocation $x $y
   puts [format "clock mux %s of %s at %.2f %.2f um" [$mux getName] $port [to_microns $x] [to_microns $y]]
+
+  # The tree builder may copy a gate of the clock network to split its load.
+  # A copied mux gives the tree several roots, which the d2d balance and the
+  # macro branches do not expect, so each mux stays one cell.
+  set_dont_touch [get_cells [$mux getName]]
 }
 detailed_placement
 

@@ -1,8 +1,7 @@
 # Wimberley-DRR layout plan, shared by the flow's hook scripts
 
-# outline
-set ::die_width 262.602
-set ::die_height 187.920
+# outline of the grade being built
+source [file join $::env(DESIGN_FLOW_DIR) grades $::env(GRADE).tcl]
 set ::core_margin 1.08
 
 # The north-east corner is kept free for the die's PLL and process monitor.

@@ -1,5 +1,6 @@
 # Holds the placed design and the flow's settings to the floorplan and scan
-# targets. Run by openroad with CHECK_DEF (placed DEF), CHECK_NETLIST
+# targets. Run by openroad with CHECK_OUTLINE (the grade's outline),
+# CHECK_DEF (placed DEF), CHECK_NETLIST
 # (synthesized netlist), CHECK_CONFIG (flow/config.mk) and, optionally,
 # CHECK_CHAINS (the flow's chain file). Exits 1 on any fault.
 
@@ -10,16 +11,17 @@ proc fault {message} {
   puts "FAIL: $message"
 }
 
-foreach name {CHECK_DEF CHECK_NETLIST CHECK_CONFIG} {
+foreach name {CHECK_OUTLINE CHECK_DEF CHECK_NETLIST CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
     puts "FAIL: $name is not set or not readable"
     exit 1
   }
 }
 
-# targets
-set die_width 262.602
-set die_height 187.920
+# targets, with the die of the grade's outline
+source $::env(CHECK_OUTLINE)
+set die_width $::die_width
+set die_height $::die_height
 set target_utilization 54.0
 set utilization_tolerance 0.5
 set chain_limit 600

@@ -1,17 +1,20 @@
 #!/bin/bash
 # The testbench, with its probes and +inside, fails on each fault that a patch
-# here puts into a copy of the RTL. Argument: work folder. Runs from the
+# here puts into a copy of the RTL. Arguments: design description, work folder. Runs from the
 # project's root, in Verilator.
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${1:?work folder}
+design=${1:?design description}
+work=${2:?work folder}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 threads=${THREADS:-4}
 cd "$root"
 
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+rtl_files=$(python3 scripts/design_field.py "$design" files) || exit 1
+defines=$(python3 scripts/design_field.py "$design" defines) || exit 1
+define_flags=$(for define in $defines; do echo "-D$define"; done)
 
 # patch, bench entry, message that the failing run must print
 faults=(
@@ -40,7 +43,7 @@ for fault in "${faults[@]}"; do
     sources+=("$copy/$file")
   done
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j "$threads" \
+      -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY $define_flags --x-initial unique --x-assign unique -j "$threads" \
       --Mdir "$copy/obj" --top-module wdrr_tb -o bench tb/models/*.sv "${sources[@]}" tb/wdrr_tb.sv tests/inside/wdrr_tb_probes.sv \
       > "$copy/build.log" 2>&1; then
     echo "FAIL: $name does not build, see $copy/build.log"

@@ -1,6 +1,7 @@
 #!/bin/bash
 # The floorplan check passes the placed design and fails on each planted fault.
 # Arguments: placed DEF, synthesized netlist, chain file, work folder.
+# CHECK_OUTLINE names the grade's outline.
 
 set -u
 good_def=$1
@@ -10,6 +11,9 @@ work=$4
 here=$(dirname "$0")
 root=$here/../..
 mkdir -p "$work"
+: "${CHECK_OUTLINE:?the grade's outline}"
+export CHECK_OUTLINE
+die_size=$(tclsh <(echo "source $CHECK_OUTLINE; puts [format {%.3f x %.3f} \$::die_width \$::die_height]"))
 
 check() {
   CHECK_DEF=$1 CHECK_NETLIST=$netlist CHECK_CONFIG=$root/flow/config.mk CHECK_CHAINS=$chains \
@@ -25,7 +29,7 @@ if [ $? -ne 0 ]; then
 fi
 
 for fault in keepout_cell:'lies in the keep-out' macro_orient:'is in R180' pin_side:'port cmd_valid is on the east side' \
-  die_size:'fixed at 262.602 x 187.920 um'; do
+  die_size:"fixed at $die_size um"; do
   name=${fault%%:*}
   expected=${fault#*:}
   GOOD_DEF=$good_def BAD_DEF=$work/$name.def FAULT=$name \
