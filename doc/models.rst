@@ -10,16 +10,45 @@ State tracker pipeline
 ``state_pipeline.m`` models the state tracker one core clock cycle per rule
 firing: the master, the shadows, the dirty flags and their counts, the merge
 (read, then write on the next cycle), one walk engine per die with its search,
-compare stage and delta register, the master port arbiter and the launch of
-chunks. It has the stalls of the plan and no others. The size is the smallest
-at which requests meet on one row: 3 rows of one 1-bit word, 2 dies and 3
-chunks with one state write each. When every chunk has been drawn the model
-starts again from the state after the init pass.
+compare stage and delta buffer of ``DELTA_DEPTH`` flits, the master port
+arbiter, the launch with the registers that a launched chunk keeps, and the
+assembler's hand-off and phases. It has the stalls of the plan and no others:
+
+- A chunk launches in the cycle after its last merge write, once its mask is
+  offered, no chunk waits as launched and the engines of its destinations are
+  free. Its walks start then, with the flags and counts of that cycle.
+- The launched chunk keeps its delta counts until the assembler takes it. The
+  hand-off can fall in the launch cycle, and the next launch comes no earlier
+  than the cycle after the hand-off.
+- An engine reads a row only when its buffer has a place left after this
+  cycle's take, which is where the compare of the next cycle puts its flit.
+- The assembler writes each die's header, then takes that die's deltas from
+  the buffer while its count is not zero, then writes the draw flit to every
+  die of the chunk at once. It takes a chunk in the cycle its draw flit goes,
+  or at once when idle.
+- An engine is free two cycles after its last compare. Flits still in its
+  buffer stay ahead of the next walk's.
+
+The size is 3 rows of one 1-bit word, 2 dies and 3 chunks with one state
+write each. A run starts from an idle pipeline in which every master word is
+0 and the last die has any set of dirty rows, each with either value in the
+shadow (64 start states). Flipping a row's value everywhere maps one state
+onto another, so a master of zeros loses nothing. The backlog lets a walk of
+up to three rows, six cycles at least, run while the next two chunks merge,
+which is the smallest form of a walk that outlasts the next chunk. A cover
+property counts the states in which chunk 0 still walks the last die, chunk 1
+has merged and waits for that engine, and chunk 2 offers a row behind the
+walk. ``make model`` fails unless that case is reached. When every chunk has
+been drawn the model starts again from the clean start state.
 
 The neighbours are free to do anything the interface allows. Ingress offers
 each chunk's state write (any row, any value) whenever it likes and holds it
 until it is taken. The ownership test offers each chunk's mask (any of the
-four) likewise. Each die's queue space is chosen afresh in every cycle.
+four) likewise and holds it until the hand-off. In every cycle each die's
+queue may or may not have room for a header or a delta, and the draw flit may
+or may not go, which covers the draw stream and all back-pressure. The draw
+stream leaves the ingress SRAM apart from the state stream, so a stalled
+state write never holds back the assembler.
 
 Checks
 ~~~~~~
@@ -28,61 +57,95 @@ Checks
 Kind       Check
 =========  ==================================================================
 Ownership  At most one master access in a cycle (merge read, merge write or a
-           walk read). A shadow is never read and written in one cycle. A delta
-           register is loaded only when it is empty or being emptied. A dirty
-           flag is never set and cleared in one cycle.
+           walk read). A shadow is never read and written in one cycle. A
+           compare always finds a place in its delta buffer. A dirty flag is
+           never set and cleared in one cycle. At most one launched chunk
+           waits for the assembler.
 Data       When a die draws a chunk, its words equal the state after that
            chunk's writes in stream order. Each delta's mask marks exactly the
-           words that differ from what the die holds. A shadow equals what its
-           die holds plus the delta on its way. A shadow row whose flag is clear
-           equals the master row. Each dirty count equals the number of its set
-           flags.
+           words that differ from what the die holds when it is taken. A
+           shadow equals what its die holds with the flits in its buffer
+           applied in order. A shadow row whose flag is clear equals the
+           master row. Each dirty count equals the number of its set flags.
 Order      Deltas of a chunk arrive in increasing row order. A die draws chunks
-           in stream order. A die receives exactly the number of deltas
-           announced at launch.
+           in stream order. Every delta taken belongs to the assembler's
+           chunk, and no delta or walk of a chunk is left when it is drawn,
+           so each die gets exactly the count kept from the launch.
 Deadlock   Rumur's stuttering check: a state from which every firing leads back
            to itself is an error. The restart rule keeps the finished state
            from counting as one.
 =========  ==================================================================
 
+Every offer of the neighbours can be made once a chunk, and every other
+change of state moves a chunk, a walk or a flit on, so a run that never
+finishes ends in a stuttering state. The stuttering check therefore covers
+liveness too. A liveness property (every state can reach the finished state)
+was tried and dropped, because rumur's proof of it took about 200 s after
+the search at one place (290 s in all) and did not end within 300 s at two.
+
 Results
 ~~~~~~~
 
 ``make model`` builds each verifier with ``--threads 4`` and compiles it with
-``-O2 -mcx16``. It fails unless the first run below passes and the second stops
-on the data check.
+``-O2 -mcx16``. It fails unless both depths pass with the cover reached and
+each fault stops on its error (exit 1). The figures are from one run of
+``make -C model/murphi state_pipeline``, which took 4 min 51 s with the
+translation and compilation (about 9 s a verifier).
 
-==============================  ============  ========  ======================================
-Setting                         States        Time      Result
-==============================  ============  ========  ======================================
-Merge rule of the plan          155,281       2 s       no error
-``OLD_MERGE_RULE`` true         2,000 to      under     a die draws a chunk with a later
-                                30,000        1 s       chunk's state
-==============================  ============  ========  ======================================
+==================================  =========  =====  ======================================
+Setting                             States     Time   Result
+==================================  =========  =====  ======================================
+``DELTA_DEPTH`` 1                   2,329,238  62 s   no error, cover reached 22,160 times
+``DELTA_DEPTH`` 2                   3,710,501  109 s  no error, cover reached 45,504 times
+``OLD_MERGE_RULE`` true             681,560    11 s   a die draws a chunk with a later
+                                                      chunk's state
+``IGNORE_WAITING_WALKS`` true       2,717,719  64 s   a die draws a chunk with a later
+                                                      chunk's state
+``HANDOFF_AFTER_WALKS`` true        185,438    3 s    deadlock
+==================================  =========  =====  ======================================
 
-``OLD_MERGE_RULE`` keeps only the walks already launched (or launching in that
-cycle) as obstacles to a merge, and drops the rule that every earlier chunk
-not yet launched counts as a walk at row 0. The trace printed, and the state
-count with it, varies with the thread schedule. A typical one has three
-chunks. Chunk 1 writes row 0 and its mask is not yet known, so it cannot
-launch. Chunk 2 writes row 0 again, which no active walk blocks. Chunk 1 then
-goes to die 0, its walk reads chunk 2's value, and die 0 draws chunk 1 with
-chunk 2's state.
+The faults run at two places. A run with an error stops at the first one, so
+its state count and trace vary a little with the thread schedule. Typical
+traces are these.
 
-The form of the specification's example, where the earlier chunk's mask is
-known but its die's engine is still busy, was found in a run by hand with the
-masks offered before the merges (a change not kept in the model). Chunk 0 goes
-to both dies and die 0's last delta waits for queue space. Chunk 1 goes to die
-0 and cannot launch. Chunk 2 writes row 2, behind every active walk. Chunk 1's
-walk then reads chunk 2's value.
+- ``OLD_MERGE_RULE`` keeps only the walks already launched as obstacles to a
+  merge and drops the rule that every earlier chunk not yet launched counts as
+  a walk at row 0. Chunk 0 writes row 0 without changing it and its mask is
+  not yet known. Chunk 1 writes 1 to row 0, which no active walk blocks.
+  Chunk 0 then goes to die 0, its walk reads chunk 1's value, and die 0 draws
+  chunk 0 with chunk 1's state.
+- ``IGNORE_WAITING_WALKS`` lets a merge pass the walks of a chunk that is
+  launched but not yet taken. Die 1 starts with row 0 dirty. Chunk 0 has no
+  destination and waits in the assembler for its draw flit. Chunk 1 goes to
+  die 1 and launches, so its walk waits at row 0 while the chunk waits for
+  the assembler. Chunk 2 writes 1 to row 0 ahead of that walk and takes the
+  port first, the walk reads the new value, and die 1 draws chunk 1 with
+  chunk 2's state.
+- ``HANDOFF_AFTER_WALKS`` makes the assembler take a chunk only once its
+  walks have ended. Chunk 0 goes to die 1, which then has three dirty
+  rows. The walk fills the buffer with two flits and waits for a place, the
+  buffer drains only in chunk 0's delta phase, and that phase waits for the
+  walk.
 
-These runs were also made by hand, each with no error: 3 rows, 2 dies and 4
-chunks (1,771,302 states, 21 s), 3 rows, 3 dies and 3 chunks (3,301,164 states,
-92 s), and 4 rows, 2 dies and 3 chunks (345,472 states, 4 s). Each check was
-seen to fail on a copy with one fault put in by hand: a merge read that
-ignores the walk grant (two master accesses), a walk that waits for ingress to
-go idle (deadlock), a search that restarts at row 0 (an invariant), and a walk
-position that counts a row under compare as the end of the walk (data).
+Each new check was also seen to fail on a copy with one fault put in by hand,
+at two places:
+
+==============================================  ===========================================
+Fault                                           Error
+==============================================  ===========================================
+a walk read that ignores the buffer             a compare finds no place (368,995 states)
+counts taken at the hand-off, not the launch    a delta or walk of the chunk left at its
+                                                draw (1,422,441 states)
+one delta more announced than flagged           a delta of the next chunk taken
+                                                (1,016,388 states)
+a taken delta not applied to the die            the shadow no longer tracks the die
+                                                (28,736 states)
+a launch while a launched chunk waits           two launched chunks wait (953,354 states)
+==============================================  ===========================================
+
+Sizes beyond the one above were not run with the delta buffer. An earlier
+form of the model, without the buffer and the hand-off, passed at 4 chunks,
+at 3 dies and at 4 rows.
 
 Decisions
 ~~~~~~~~~
@@ -94,9 +157,10 @@ specification should take them over.
   reads round robin over the engines. A merge write always follows its read,
   so a merge never holds the port waiting. Merges go first because each one
   already sits behind every active walk, and the next launch waits for them.
-- A walk engine reads a row only in a cycle where its queue has space and its
-  delta register is empty or being emptied. The compare stage writes the
-  shadow in the next cycle, so an engine reads at most every other cycle.
+- A walk engine reads a row only when its buffer has a place after the take
+  of that cycle. A take in the compare cycle is not counted on. The compare
+  stage writes the shadow in the next cycle, so an engine reads at most every
+  other cycle.
 - A walk's position is the next dirty row it will read. While a row is under
   compare, the position is the row after it. The next dirty row is searched in
   the read cycle, on that cycle's flags, and taken in the compare cycle. The
@@ -104,12 +168,21 @@ specification should take them over.
   never goes stale.
 - A chunk launches no earlier than the cycle after its last merge write, and
   its delta counts and first row come from the flags of the launch cycle.
-- An engine takes a new chunk only when its last compare is done and its
-  delta register is empty.
+  The assembler takes the counts kept from the launch. Counts read at the
+  hand-off miss the rows the walk has already cleared, and gain rows that
+  the next chunk's merges have flagged.
+- The walks of a chunk that waits for the assembler hold back later merges
+  like any other walk.
+- The assembler never waits for a chunk's walks before it takes the chunk,
+  because the walks wait for the buffer and the buffer drains only in that
+  chunk's delta phase.
+- An engine takes a new chunk two cycles after its last compare, whatever its
+  buffer holds.
 - A walk launching in a cycle blocks a merge read in that cycle, whatever its
   rows.
-- At most one chunk waits between its last merge and its launch. The state
-  writes of the next chunk wait until it launches, which is how the tracker
+- At most one chunk waits between its last merge and its launch, and at most
+  one launched chunk waits for the assembler. The state writes of the next
+  chunk wait until the chunk before launches, which is how the tracker
   applies the rule that an unlaunched chunk counts as a walk at row 0.
 - A merge write and a walk's compare stage never fall in one cycle, because
   the read before each of them takes the master port. So a flag is never set
@@ -118,16 +191,23 @@ specification should take them over.
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Link resets, invalid shadows and full walks. The link messages model covers
-  the shadows across a link reset.
+- Link resets, invalid shadows, full walks and aborted walks, with the drop
+  of a launched chunk's remote dies when the link falls. The link messages
+  model covers the shadows across a link reset, but neither model covers a
+  link fall while a chunk waits for the assembler.
 - Core reset and the init pass.
+- A backlog on more than one die at the start. Die 0 gets dirty rows only
+  from the model's own chunks, so its walks are one row long.
 - Rows of several words and the word mask. A write of the value already held
   stands for a word that is masked off or unchanged.
-- Chunks with no state flit or with several.
-- The assembler's ch_ready. Holding a launch back has the same effect as a
-  late mask, which the model covers.
+- Chunks with no state flit or with several, and a chunk with several draw
+  flits.
+- The assembler's header fields and queue contents. A header, delta or draw
+  flit reaches its die in the cycle it is written.
 - The width of the real search and counts (256 rows), and the way the RTL
-  pipelines its search and stages its state writes.
+  pipelines its search and stages its state writes. The search here is exact
+  in every cycle, so the engine's two cycles before it is free are a stall
+  only.
 
 Link messages
 -------------

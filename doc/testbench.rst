@@ -348,3 +348,100 @@ What the bench does not check
   the step's own write in the next cycle restores the row before anything
   reads it, so no port shows it, and the sign-off's bench, which runs without
   the probes, counts mutant 26 as a survivor.
+
+Checks beside the bench
+-----------------------
+
+Three checks run beside the twelve runs of the bench, in
+``tests/extra/run.sh``, on cases written by ``model/make_extra_cases.py``. Two
+of them use the bench as it stands with new case folders, and the third has a
+bench of its own. ``tests/extra/README.rst`` lists the cases and the runs.
+
+DR-13, a merge behind a walk that waits
+  Chunk A goes to die 2 alone and owes it a walk of eleven rows, ten of them
+  dirtied by an earlier chunk for dies 0 and 1. B goes to dies 0 and 2 and
+  writes row 40, C goes to die 0 alone and writes row 70, and D goes to every
+  die. A's walk costs die 2's shadow about 22 cycles, more than a chunk
+  interval, so B's walk for die 2 waits behind it, and C's write arrives in
+  that time. The merge rule makes C's write wait, because B's walk has not
+  started and counts as being at row 0. Die 2 must then get row 40 alone with
+  B, and C's row 70 with D. A router that lets C's write go ahead sends row 70
+  to die 2 with B. The case repeats this in eight rounds and runs with prompt
+  handshakes (workload) and under random stalls (random, two seeds), with
+  die 2 remote, local and remote again. A probe on the state macros prints
+  when each of these steps happened, and the check fails unless, in at least
+  one round, C was taken in before B's walk wrote row 40 into die 2's shadow. In every run
+  all eight rounds were in that window. In the workload run at 2 lanes, for
+  example, round 1 took C in at 314.5 ns, B's walk wrote row 40 into die 2's
+  shadow at 396.5 ns, and C's row 70 reached the master at 400.5 ns.
+
+DR-14, rising rows
+  200 chunks go to dies 0, 1, 2, 3, 0 and so on, one die each, and chunk n
+  writes row n. Each chunk then carries four deltas, and each merge lies
+  ahead of the walk of the chunk before it, so merges and walks run in
+  series. The workload run gives its chunk_cycles. The check passes on
+  correct flits, and the figure is recorded rather than held to the goal.
+
+Link resets
+  ``tests/extra/wdrr_link_tb.sv`` (module ``wdrr_link_tb``) drives a model
+  case with two link resets, which the model takes at chunk boundaries as
+  ``link_down`` and ``link_restore``. It plays the front end, the local die,
+  the adapter with 16 credits per die and up to 64 flits, and the remote
+  dies, with core_clk at 1.0 ns and d2d_clk at 0.8 ns from a phase drawn
+  from the seed, and tokens returned after 1 to 20 cycles. Each reset falls
+  at a random point of core_clk and rises right after the 8th rising edge of
+  the later clock, the specification's minimum, and the first credit goes out
+  in the first d2d_clk cycle of the link.
+
+  The first reset comes once the first stretch is out and every token is
+  back. 20 core cycles after the link rises, one chunk goes to die 3, then
+  five chunks to the local die and one to every die. The second reset falls
+  while twelve chunks for the local die are leaving, and the run fails unless
+  local flits move while the link is down. These chunks go to the local die
+  whatever the link does, so the model may take the reset at any boundary
+  among them. A chunk for every die follows once the link is up again. Every
+  flit of every die is compared with the model, and the first header of each
+  remote die after each reset must have its full bit set and 256 deltas. The
+  bench also checks d2d_valid against the reset pin, the link and the
+  credits, that d2d_link_up is low at the end of each reset and rises once
+  after it, and that nothing is unknown. It has a 50 us watchdog and ends
+  with ``BENCH PASS`` or ``BENCH FAIL``. It runs for die_id 0 and 2 from a
+  random start.
+
+Results in Verilator, from ``tests/extra/run.sh`` for each design:
+
+==================================  ===========================  ===========================
+Check                               2 lanes (design.json)        3 lanes
+==================================  ===========================  ===========================
+DR-13, three runs                   pass, 8 of 8 rounds in the   pass, 8 of 8 rounds in the
+                                    window                       window
+DR-14, chunk_cycles                 pass, 12.012                 pass, 10.959
+Link resets, die_id 0 and 2         pass                         pass
+Build and runs                      43 s                         44 s
+==================================  ===========================  ===========================
+
+At 3 lanes the rising-row stream takes 10.959 cycles per chunk, over the goal
+of 9, where the workload of the bench takes 8.840 on the same build. At 2
+lanes both stay at the transform's 12 cycles. This is the series of merge and
+walk that DR-3 describes, and the workload does not show it because its rows
+are random.
+
+``tests/extra/run.sh DESIGN WORK faults`` shows each check failing on expected
+files that it must reject, on both designs:
+
+==============================  ===========================================  ==============================================
+Check                           Bad input                                    Failing line
+==============================  ===========================================  ==============================================
+DR-13, workload, die_id 0       the model with C's row 70 applied before     ``ERROR die 0 flit 12 differs from the model``
+                                B's walks                                    and BENCH FAIL
+DR-14                           one bit of a delta flit of die 1 flipped     ``ERROR die 1 flit 101 differs from the
+                                                                             model``
+Link resets, die_id 0           the model without the link resets            ``ERROR die 3 flit 27 differs from the model``
+==============================  ===========================================  ==============================================
+
+The DR-13 check is not run against a planted old merge rule, because the
+patch ``tests/bench/old_merge_rule.patch`` no longer applies to the tracker
+(two of its four hunks fail). The link bench resets the link only while no
+remote flit is under way, so flits lost from a remote queue in a reset are
+still judged by the d2d reset runs of the bench alone, without the model's
+flits.

@@ -54,29 +54,39 @@ $(LINK_OUT)/without_%.pass: $(LINK_OUT)/without_%.bin
 	@echo "link_messages without $*: $$(grep -A2 'error trace for the error' $(LINK_OUT)/without_$*.log | tail -1 | sed 's/.*: //' | tr -d '\t')"
 	touch $@
 
-# state tracker pipeline, with the merge rule of the plan and with OLD_MERGE_RULE
+# state tracker pipeline at each delta buffer depth, and with one rule of the
+# plan replaced by each fault below
 PIPE_OUT := $(BUILD)/state_pipeline
+PIPE_DEPTHS := 1 2
+PIPE_FAULTS := OLD_MERGE_RULE IGNORE_WAITING_WALKS HANDOFF_AFTER_WALKS
+PIPE_DATA_ERROR := die draws a chunk with state other than stream order gives
+PIPE_EXPECT_OLD_MERGE_RULE := $(PIPE_DATA_ERROR)
+PIPE_EXPECT_IGNORE_WAITING_WALKS := $(PIPE_DATA_ERROR)
+PIPE_EXPECT_HANDOFF_AFTER_WALKS := deadlock
 
-state_pipeline: $(PIPE_OUT)/merge_rule.pass $(PIPE_OUT)/old_merge_rule.pass
+state_pipeline: $(PIPE_DEPTHS:%=$(PIPE_OUT)/depth_%.pass) $(PIPE_FAULTS:%=$(PIPE_OUT)/with_%.pass)
 
-$(PIPE_OUT)/merge_rule.m: state_pipeline.m
+$(PIPE_OUT)/depth_%.m: state_pipeline.m
 	mkdir -p $(PIPE_OUT)
-	cp $< $@
+	sed 's/^  DELTA_DEPTH: [0-9]*;/  DELTA_DEPTH: $*;/' $< > $@
+	grep -q '^  DELTA_DEPTH: $*;' $@
 
-$(PIPE_OUT)/old_merge_rule.m: state_pipeline.m
+$(PIPE_OUT)/with_%.m: state_pipeline.m
 	mkdir -p $(PIPE_OUT)
-	sed 's/^  OLD_MERGE_RULE: false;/  OLD_MERGE_RULE: true;/' $< > $@
-	grep -q '^  OLD_MERGE_RULE: true;' $@
+	sed 's/^  $*: false;/  $*: true;/' $< > $@
+	grep -q '^  $*: true;' $@
 
-$(PIPE_OUT)/merge_rule.pass: $(PIPE_OUT)/merge_rule.bin
-	timeout $(LIMIT) $< > $(PIPE_OUT)/merge_rule.log 2>&1
-	grep -q 'No error found' $(PIPE_OUT)/merge_rule.log
-	@echo "state_pipeline: no error, $$(grep 'states, ' $(PIPE_OUT)/merge_rule.log | tail -1 | tr -s ' \t' ' ')"
+# The long walk case must be reached, or the run proves little.
+$(PIPE_OUT)/depth_%.pass: $(PIPE_OUT)/depth_%.bin
+	timeout $(LIMIT) $< > $(PIPE_OUT)/depth_$*.log 2>&1
+	grep -q 'No error found' $(PIPE_OUT)/depth_$*.log
+	grep -q 'cover "next chunk waits for a busy engine while a later merge is offered" hit [1-9]' $(PIPE_OUT)/depth_$*.log
+	@echo "state_pipeline DELTA_DEPTH $*: no error, $$(grep 'states, ' $(PIPE_OUT)/depth_$*.log | tail -1 | tr -s ' \t' ' ')"
 	touch $@
 
-# Without the rule the verifier must stop on a die drawing a later chunk's state.
-$(PIPE_OUT)/old_merge_rule.pass: $(PIPE_OUT)/old_merge_rule.bin
-	timeout $(LIMIT) $< > $(PIPE_OUT)/old_merge_rule.log 2>&1; test $$? -eq 1
-	grep -q 'die draws a chunk with state other than stream order gives' $(PIPE_OUT)/old_merge_rule.log
-	@echo "state_pipeline with OLD_MERGE_RULE: $$(grep 'states, ' $(PIPE_OUT)/old_merge_rule.log | tail -1 | tr -s ' \t' ' ')"
+# With a fault the verifier must stop on its error (exit 1).
+$(PIPE_OUT)/with_%.pass: $(PIPE_OUT)/with_%.bin
+	timeout $(LIMIT) $< > $(PIPE_OUT)/with_$*.log 2>&1; test $$? -eq 1
+	grep -A2 'error trace for the error' $(PIPE_OUT)/with_$*.log | grep -q '$(PIPE_EXPECT_$*)'
+	@echo "state_pipeline with $*: $(PIPE_EXPECT_$*), $$(grep 'states, ' $(PIPE_OUT)/with_$*.log | tail -1 | tr -s ' \t' ' ')"
 	touch $@

@@ -4,10 +4,18 @@ const
   ROWS: 3;
   DIES: 2;
   CHUNKS: 3;
+  DELTA_DEPTH: 2;
 
   -- true drops the rule that an earlier chunk not yet launched blocks every
   -- later merge, which lets the model show the race that rule closes
   OLD_MERGE_RULE: false;
+
+  -- true lets a merge pass the walks of a chunk that is launched but not yet
+  -- taken by the assembler, as if only the assembler's chunk held them back
+  IGNORE_WAITING_WALKS: false;
+
+  -- true makes the assembler take a chunk only once its walks have ended
+  HANDOFF_AFTER_WALKS: false;
 
 type
   row_t: 0..ROWS - 1;
@@ -16,16 +24,28 @@ type
   draws_t: 0..DIES;
   chunk_t: 0..CHUNKS - 1;
   chunk_count_t: 0..CHUNKS;
+  slot_t: 0..DELTA_DEPTH - 1;
+  held_t: 0..DELTA_DEPTH;
   word_t: 0..1;
   mask_code_t: 0..(1 << DIES) - 1;
+  table_code_t: 0..(1 << ROWS) - 1;
   row_words_t: array [row_t] of word_t;
   row_flags_t: array [row_t] of boolean;
   die_flags_t: array [die_t] of boolean;
+  die_counts_t: array [die_t] of count_t;
+
+  flit_t: record
+    row: row_t;
+    differs: boolean;
+    word: word_t;
+    chunk: chunk_t;
+  end;
 
   engine_t: record
     -- walk position, the next row to read
     walking: boolean;
     next_row: row_t;
+    walk_chunk: chunk_t;
 
     -- search result, taken in the cycle after a read
     following: count_t;
@@ -36,18 +56,24 @@ type
     compare_master: word_t;
     compare_shadow: word_t;
 
-    -- delta register toward the queue
-    out_valid: boolean;
-    out_row: row_t;
-    out_mask: word_t;
-    out_word: word_t;
+    -- the cycle after a compare, when the engine is not yet free
+    compare_seen: boolean;
+
+    -- delta buffer, oldest flit in slot 0
+    held: held_t;
+    slot: array [slot_t] of flit_t;
+  end;
+
+  assembler_t: record
+    busy: boolean;
+    chunk: chunk_t;
+    mask: die_flags_t;
+    header_pending: die_flags_t;
+    deltas_left: die_counts_t;
   end;
 
   die_model_t: record
     words: row_words_t;
-    receiving: boolean;
-    chunk: chunk_t;
-    deltas_left: count_t;
     last_row: row_t;
     has_drawn: boolean;
     last_drawn: chunk_t;
@@ -57,7 +83,7 @@ type
     master: row_words_t;
     shadow: array [die_t] of row_words_t;
     dirty: array [die_t] of row_flags_t;
-    dirty_count: array [die_t] of count_t;
+    dirty_count: die_counts_t;
     engine: array [die_t] of engine_t;
     last_grant: die_t;
 
@@ -73,13 +99,19 @@ type
     st_row: row_t;
     st_word: word_t;
 
-    -- chunks whose merges are done, and chunks launched
+    -- chunks whose merges are done, launched, and taken by the assembler
     merged: chunk_count_t;
     launched: chunk_count_t;
+    taken: chunk_count_t;
 
-    -- destination mask offered by the ownership test, for chunk launched
+    -- delta counts kept from the launch while the chunk waits
+    launched_count: die_counts_t;
+
+    -- destination mask offered by the ownership test, for chunk taken
     own_offered: boolean;
     own_mask: die_flags_t;
+
+    assembler: assembler_t;
 
     -- reference state in stream order
     api: row_words_t;
@@ -139,12 +171,17 @@ end;
 
 -- merge rule
 function merge_allowed(t: tracker_t; row: row_t): boolean;
+  var ignored: boolean;
 begin
   if !OLD_MERGE_RULE & t.launched != t.st_next then
     return false;
   end;
   for k: die_t do
-    if row >= position(t.engine[k]) then
+    ignored := false;
+    if IGNORE_WAITING_WALKS & t.launched > t.taken & t.engine[k].walking then
+      ignored := t.engine[k].walk_chunk = t.taken;
+    end;
+    if !ignored & row >= position(t.engine[k]) then
       return false;
     end;
   end;
@@ -153,25 +190,54 @@ end;
 
 function engine_free(e: engine_t): boolean;
 begin
-  return !e.walking & !e.compare_valid & !e.out_valid;
+  return !e.walking & !e.compare_valid & !e.compare_seen;
 end;
 
-procedure clear_engine(var e: engine_t);
+-- word a die will hold in a row once the flits in its buffer are taken
+function expected_word(t: tracker_t; k: die_t; r: row_t): word_t;
+  var w: word_t;
+begin
+  w := t.die[k].words[r];
+  for i: slot_t do
+    if i < t.engine[k].held & t.engine[k].slot[i].row = r then
+      w := t.engine[k].slot[i].word;
+    end;
+  end;
+  return w;
+end;
+
+function finished(t: tracker_t): boolean;
+begin
+  if t.taken < CHUNKS | t.assembler.busy | t.merge_valid then
+    return false;
+  end;
+  for k: die_t do
+    if !engine_free(t.engine[k]) | t.engine[k].held > 0 then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure clear_walk(var e: engine_t);
 begin
   e.walking := false;
   undefine e.next_row;
+  undefine e.walk_chunk;
   undefine e.following;
-  e.compare_valid := false;
-  undefine e.compare_row;
-  undefine e.compare_master;
-  undefine e.compare_shadow;
-  e.out_valid := false;
-  undefine e.out_row;
-  undefine e.out_mask;
-  undefine e.out_word;
 end;
 
-procedure reset_tracker(var t: tracker_t);
+procedure clear_slot(var e: engine_t; i: slot_t);
+begin
+  undefine e.slot[i];
+end;
+
+-- Idle pipeline over tables that earlier chunks left. Every master word is 0,
+-- which loses nothing because the words of each row can be flipped together.
+-- Only the last die starts with dirty rows, to keep the run short. Its row r
+-- is dirty when bit r of dirty_code is set, and its shadow then holds bit r
+-- of held_code.
+procedure reset_tracker(var t: tracker_t; dirty_code: table_code_t; held_code: table_code_t);
 begin
   undefine t;
   for r: row_t do
@@ -179,14 +245,21 @@ begin
     t.api[r] := 0;
   end;
   for k: die_t do
-    for r: row_t do
-      t.shadow[k][r] := 0;
-      t.dirty[k][r] := false;
-      t.die[k].words[r] := 0;
-    end;
     t.dirty_count[k] := 0;
-    clear_engine(t.engine[k]);
-    t.die[k].receiving := false;
+    for r: row_t do
+      t.dirty[k][r] := (k = DIES - 1) & ((dirty_code >> r) & 1) = 1;
+      if t.dirty[k][r] then
+        t.shadow[k][r] := (held_code >> r) & 1;
+        t.dirty_count[k] := t.dirty_count[k] + 1;
+      else
+        t.shadow[k][r] := 0;
+      end;
+      t.die[k].words[r] := t.shadow[k][r];
+    end;
+    clear_walk(t.engine[k]);
+    t.engine[k].compare_valid := false;
+    t.engine[k].compare_seen := false;
+    t.engine[k].held := 0;
     t.die[k].has_drawn := false;
   end;
   t.last_grant := DIES - 1;
@@ -195,14 +268,22 @@ begin
   t.st_offered := false;
   t.merged := 0;
   t.launched := 0;
+  t.taken := 0;
   t.own_offered := false;
+  t.assembler.busy := false;
 end;
 
--- the die draws a chunk once its last delta is in
-procedure draw(var t: tracker_t; k: die_t);
-  var c: chunk_t;
+-- the die draws a chunk when its draw flit arrives
+procedure draw(var t: tracker_t; k: die_t; c: chunk_t);
 begin
-  c := t.die[k].chunk;
+  for i: slot_t do
+    if i < t.engine[k].held then
+      assert t.engine[k].slot[i].chunk != c "walk sends more deltas than announced at launch";
+    end;
+  end;
+  if t.engine[k].walking then
+    assert t.engine[k].walk_chunk != c "walk sends more deltas than announced at launch";
+  end;
   for r: row_t do
     if t.die[k].words[r] != t.api_after[c][r] then
       error "die draws a chunk with state other than stream order gives";
@@ -215,9 +296,6 @@ begin
   end;
   t.die[k].has_drawn := true;
   t.die[k].last_drawn := c;
-  t.die[k].receiving := false;
-  undefine t.die[k].chunk;
-  undefine t.die[k].deltas_left;
   undefine t.die[k].last_row;
   t.draws_left[c] := t.draws_left[c] - 1;
   if t.draws_left[c] = 0 then
@@ -226,9 +304,11 @@ begin
   end;
 end;
 
-startstate "after init"
-begin
-  reset_tracker(s);
+ruleset dirty_code: table_code_t; held_code: table_code_t do
+  startstate "idle after earlier chunks"
+  begin
+    reset_tracker(s, dirty_code, held_code);
+  end;
 end;
 
 -- ingress offers the next state write and holds it until it is taken
@@ -243,10 +323,11 @@ ruleset row: row_t; word: word_t do
   end;
 end;
 
--- the ownership test offers the next chunk's mask and holds it
+-- the ownership test offers the next chunk's mask and holds it until the
+-- assembler takes the chunk
 ruleset code: mask_code_t do
   rule "mask offered"
-    !s.own_offered & s.launched < CHUNKS
+    !s.own_offered & s.taken < CHUNKS
   ==>
   begin
     s.own_offered := true;
@@ -254,26 +335,33 @@ ruleset code: mask_code_t do
   end;
 end;
 
--- every chunk done and every die idle: start again
+-- every chunk drawn and the pipeline idle: start again with clean tables
 rule "restart"
-  s.launched = CHUNKS & !s.merge_valid
-  & forall k: die_t do engine_free(s.engine[k]) & !s.die[k].receiving end
+  finished(s)
 ==>
 begin
   for c: chunk_t do
     assert isundefined(s.draws_left[c]) "chunk launched but not drawn by every die in its mask";
   end;
-  reset_tracker(s);
+  reset_tracker(s, 0, 0);
 end;
 
--- one core clock cycle; queue space of each die is chosen per cycle
-ruleset space_code: mask_code_t do
+-- One core clock cycle. Bit k of ready_code gives die k's queue room for a
+-- header or delta, and bit DIES lets the draw flit go. Both cover the draw
+-- stream and every queue's back-pressure.
+ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
   rule "cycle"
     true
   ==>
   var
     n: tracker_t;
-    space: die_flags_t;
+    room: die_flags_t;
+    draw_ready: boolean;
+    header_write: die_flags_t;
+    take: die_flags_t;
+    queues_done: boolean;
+    finish: boolean;
+    handoff: boolean;
     request: die_flags_t;
     grant: die_flags_t;
     granted: boolean;
@@ -285,12 +373,14 @@ ruleset space_code: mask_code_t do
     k: die_t;
     c: chunk_t;
     found: count_t;
+    place: held_t;
   begin
     n := s;
-    space := decode_mask(space_code);
+    room := decode_mask(ready_code & ((1 << DIES) - 1));
+    draw_ready := ((ready_code >> DIES) & 1) = 1;
 
-    -- A walk launched in this cycle counts as at row 0 under either rule.
-    launch := s.launched < s.merged & s.own_offered;
+    -- launch, behind the chunk that waits for the assembler
+    launch := s.merged > s.launched & s.launched = s.taken & !s.merge_valid & s.own_offered;
     if launch then
       for j: die_t do
         if s.own_mask[j] & !engine_free(s.engine[j]) then
@@ -299,11 +389,33 @@ ruleset space_code: mask_code_t do
       end;
     end;
 
+    -- assembler phases, from registered state
+    queues_done := true;
+    for j: die_t do
+      header_write[j] := s.assembler.busy & s.assembler.mask[j] & s.assembler.header_pending[j] & room[j];
+      take[j] := s.assembler.busy & s.assembler.mask[j] & !s.assembler.header_pending[j]
+                 & s.assembler.deltas_left[j] > 0 & room[j] & s.engine[j].held > 0;
+      if s.assembler.busy & s.assembler.mask[j]
+         & (s.assembler.header_pending[j] | s.assembler.deltas_left[j] > 0) then
+        queues_done := false;
+      end;
+    end;
+    finish := s.assembler.busy & queues_done & draw_ready;
+    handoff := (s.launched > s.taken | launch) & (!s.assembler.busy | finish);
+    if HANDOFF_AFTER_WALKS & handoff then
+      for j: die_t do
+        if s.engine[j].walking | launch & s.own_mask[j] & s.dirty_count[j] > 0 then
+          handoff := false;
+        end;
+      end;
+    end;
+
     -- master port: merge write, then merge read, then walk reads by round robin
     merge_write := s.merge_valid;
     merge_read := !merge_write & !launch & s.st_offered & merge_allowed(s, s.st_row);
     for j: die_t do
-      request[j] := s.engine[j].walking & !s.engine[j].compare_valid & space[j];
+      request[j] := s.engine[j].walking & !s.engine[j].compare_valid
+                    & (s.engine[j].held < DELTA_DEPTH | take[j]);
       grant[j] := false;
     end;
     granted := false;
@@ -327,6 +439,47 @@ ruleset space_code: mask_code_t do
       assert !(grant[j] & s.engine[j].compare_valid) "shadow read and write in one cycle";
     end;
     assert accesses <= 1 "two master accesses in one cycle";
+
+    -- queue writes of the assembler's chunk
+    for j: die_t do
+      if header_write[j] then
+        n.assembler.header_pending[j] := false;
+        undefine n.die[j].last_row;
+      end;
+
+      if take[j] then
+        assert s.engine[j].slot[0].chunk = s.assembler.chunk "delta of another chunk taken";
+        if !isundefined(s.die[j].last_row) then
+          assert s.engine[j].slot[0].row > s.die[j].last_row "deltas out of row order";
+        end;
+        assert s.engine[j].slot[0].differs = (s.engine[j].slot[0].word != s.die[j].words[s.engine[j].slot[0].row])
+          "delta mask differs from what the die holds";
+        n.die[j].words[s.engine[j].slot[0].row] := s.engine[j].slot[0].word;
+        n.die[j].last_row := s.engine[j].slot[0].row;
+        n.assembler.deltas_left[j] := s.assembler.deltas_left[j] - 1;
+        for i: slot_t do
+          if i + 1 < s.engine[j].held then
+            n.engine[j].slot[i] := s.engine[j].slot[i + 1];
+          elsif i < s.engine[j].held then
+            clear_slot(n.engine[j], i);
+          end;
+        end;
+        n.engine[j].held := s.engine[j].held - 1;
+      end;
+    end;
+
+    if finish then
+      for j: die_t do
+        if s.assembler.mask[j] then
+          draw(n, j, s.assembler.chunk);
+        end;
+      end;
+      n.assembler.busy := false;
+      undefine n.assembler.chunk;
+      undefine n.assembler.mask;
+      undefine n.assembler.header_pending;
+      undefine n.assembler.deltas_left;
+    end;
 
     -- merge write, setting the row's flag for every die when it changes
     if merge_write then
@@ -383,66 +536,57 @@ ruleset space_code: mask_code_t do
           if found < ROWS then
             n.engine[j].walking := true;
             n.engine[j].next_row := found;
+            n.engine[j].walk_chunk := c;
           end;
-          n.die[j].receiving := true;
-          n.die[j].chunk := c;
-          n.die[j].deltas_left := s.dirty_count[j];
-          if s.dirty_count[j] = 0 then
-            draw(n, j);
-          end;
+          n.launched_count[j] := s.dirty_count[j];
+        else
+          n.launched_count[j] := 0;
         end;
       end;
       n.launched := c + 1;
+    end;
+
+    -- hand-off, with the counts kept from the launch
+    if handoff then
+      c := s.taken;
+      n.assembler.busy := true;
+      n.assembler.chunk := c;
+      n.assembler.mask := s.own_mask;
+      n.assembler.header_pending := s.own_mask;
+      n.assembler.deltas_left := n.launched_count;
+      n.taken := c + 1;
+      undefine n.launched_count;
       n.own_offered := false;
       undefine n.own_mask;
     end;
 
     for j: die_t do
-      -- delta leaves for the queue
-      if s.engine[j].out_valid & space[j] then
-        assert n.die[j].receiving "delta for a die that expects none";
-        assert n.die[j].deltas_left > 0 "more deltas than announced";
-        if !isundefined(n.die[j].last_row) then
-          assert s.engine[j].out_row > n.die[j].last_row "deltas out of row order";
-        end;
-        assert (s.engine[j].out_mask = 1) = (s.engine[j].out_word != n.die[j].words[s.engine[j].out_row])
-          "delta mask differs from what the die holds";
-        n.die[j].words[s.engine[j].out_row] := s.engine[j].out_word;
-        n.die[j].last_row := s.engine[j].out_row;
-        n.die[j].deltas_left := n.die[j].deltas_left - 1;
-        n.engine[j].out_valid := false;
-        undefine n.engine[j].out_row;
-        undefine n.engine[j].out_mask;
-        undefine n.engine[j].out_word;
-        if n.die[j].deltas_left = 0 then
-          draw(n, j);
-        end;
-      end;
-
-      -- compare stage: write the shadow, clear the flag, load the delta and
-      -- take the next row
+      -- compare stage: write the shadow, clear the flag, put the delta into
+      -- the buffer and take the next row
+      n.engine[j].compare_seen := s.engine[j].compare_valid;
       if s.engine[j].compare_valid then
-        assert !s.engine[j].out_valid | space[j] "delta register overwritten";
+        place := n.engine[j].held;
+        assert place < DELTA_DEPTH "delta buffer overflow";
         n.shadow[j][s.engine[j].compare_row] := s.engine[j].compare_master;
         if s.dirty[j][s.engine[j].compare_row] then
           n.dirty[j][s.engine[j].compare_row] := false;
           n.dirty_count[j] := n.dirty_count[j] - 1;
         end;
-        n.engine[j].out_valid := true;
-        n.engine[j].out_row := s.engine[j].compare_row;
-        n.engine[j].out_mask := (s.engine[j].compare_master != s.engine[j].compare_shadow) ? 1 : 0;
-        n.engine[j].out_word := s.engine[j].compare_master;
+        n.engine[j].slot[place].row := s.engine[j].compare_row;
+        n.engine[j].slot[place].differs := s.engine[j].compare_master != s.engine[j].compare_shadow;
+        n.engine[j].slot[place].word := s.engine[j].compare_master;
+        n.engine[j].slot[place].chunk := s.engine[j].walk_chunk;
+        n.engine[j].held := place + 1;
         n.engine[j].compare_valid := false;
         undefine n.engine[j].compare_row;
         undefine n.engine[j].compare_master;
         undefine n.engine[j].compare_shadow;
         if s.engine[j].following < ROWS then
           n.engine[j].next_row := s.engine[j].following;
+          undefine n.engine[j].following;
         else
-          n.engine[j].walking := false;
-          undefine n.engine[j].next_row;
+          clear_walk(n.engine[j]);
         end;
-        undefine n.engine[j].following;
       end;
 
       -- walk read of master and shadow, and the search for the next row
@@ -469,24 +613,21 @@ invariant "clean row of a shadow equals the master"
 invariant "dirty count matches the flags"
   forall k: die_t do s.dirty_count[k] = popcount(s.dirty[k]) end;
 
--- what a die holds plus the delta on its way equals its shadow
+-- what a die holds plus the deltas in its buffer equals its shadow
 invariant "shadow tracks the die"
   forall k: die_t do
     forall r: row_t do
-      s.engine[k].out_valid & s.engine[k].out_row = r
-        ? s.shadow[k][r] = s.engine[k].out_word
-        : s.shadow[k][r] = s.die[k].words[r]
+      s.shadow[k][r] = expected_word(s, k, r)
     end
   end;
 
-invariant "walk belongs to a chunk the die is receiving"
-  forall k: die_t do
-    (s.engine[k].walking | s.engine[k].compare_valid | s.engine[k].out_valid)
-      -> s.die[k].receiving
-  end;
+invariant "at most one launched chunk waits for the assembler"
+  s.taken <= s.launched & s.launched <= s.taken + 1;
 
-invariant "receiving die has a walk in progress"
-  forall k: die_t do
-    s.die[k].receiving
-      -> (s.engine[k].walking | s.engine[k].compare_valid | s.engine[k].out_valid)
-  end;
+-- The case of a long walk that outlasts the next chunk: chunk 0 still walks
+-- die DIES - 1, chunk 1 has merged behind it and waits for that engine, and
+-- chunk 2 offers a row behind the walk.
+cover "next chunk waits for a busy engine while a later merge is offered"
+  s.taken = 1 & s.launched = 1 & s.merged = 2 & s.own_offered
+  & s.own_mask[DIES - 1] & s.engine[DIES - 1].walking
+  & s.st_offered & s.st_next = 2 & s.st_row < position(s.engine[DIES - 1]);
