@@ -274,7 +274,8 @@ check-views-faults:
 # BUDGET_DEF and BUDGET_NETLIST name the routed one.
 include tools/checks.mk
 
-.PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults bench-inside bench-faults
+.PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults bench-inside bench-faults \
+  bench-extra bench-extra-faults
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
@@ -333,6 +334,14 @@ bench-inside:
 bench-faults: bench-inside
 	tests/bench/run.sh $(DESIGN) $(BENCH_DIR)/faults
 
+# checks beside the bench: DR-13, the rising-row stream of DR-14 and link
+# resets in a model case (tests/extra), and the same on bad inputs
+bench-extra:
+	tests/extra/run.sh $(DESIGN) $(BENCH_DIR)/extra
+
+bench-extra-faults:
+	tests/extra/run.sh $(DESIGN) $(BENCH_DIR)/extra faults
+
 # sign-off
 signoff-quick:
 	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick
@@ -353,7 +362,7 @@ FINAL_DEF := $(RESULTS)/6_final.def
 check-clock: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
 
-PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside \
+PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside bench-extra \
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
 
 # layout picture for the README, drawn from the routed DEF

@@ -5,7 +5,9 @@ The plan was reviewed before any design work by three independent reads of
 the requirements and the plan alone, each looking for one kind of failure:
 ordinary operation, limits, errors and mode changes, and the budgets. A second
 read of the plan later added the cases R2-1 to R2-6, and a read of the
-finished block R3-1 to R3-5. Each finding below has a
+finished block R3-1 to R3-5. A read of release 1.0 added R4-1 to R4-3, a
+read of the plan for the three-lane grade DR-13 to DR-17, and a read of the
+new launch and hand-off R5-1 to R5-9. Each finding below has a
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`testbench`.
 
@@ -234,6 +236,142 @@ Findings
      - Every figure in the README names one run of one commit, made from a
        clean checkout by ``make signoff``.
      - The closure and release runs in the README.
+   * - R4-1
+     - The sign-off configuration declared ``u_xform.entry_done*`` as
+       retimed, but synthesis does not move these flags. The rtl check read
+       their unpacked array, written by sixteen processes, as a multi-port
+       memory.
+     - medium
+     - Each flag is now one register inside the generate block of its row,
+       as the row's sum is, and the retimed entry is gone.
+     - The equivalence target on the recoded RTL; sign-off's rtl check in
+       the release run of each grade.
+   * - R4-2
+     - CI ran 32 to 40 minutes, where the requirements aim at 20. It laid
+       out through detailed placement and ran independent steps one after
+       another.
+     - medium
+     - CI stops the flow at global placement and runs independent steps side
+       by side, for both grades.
+     - The step times in the README's build section.
+   * - R4-3
+     - The tracker and assembler sustained about 10.6 cycles a chunk where
+       the plan asked 6, and the master is busy about 6 cycles a chunk over a
+       long run (DR-14).
+     - high
+     - Launch and hand-off split, walks read ahead into a delta buffer
+       (plan, State tracker). 8.84 cycles at three lanes, 8.80 at four.
+     - ``make throughput`` and :doc:`/runs/009_throughput`.
+   * - DR-13
+     - The merge rule named only active walks. Chunk A owes die 2 a ten-row
+       walk, B (dies 0 and 2) merges row 40 behind it, C (die 0) merges row
+       70 while B's walk for die 2 waits for the busy engine, and B's walk
+       then sends C's row 70 to die 2 before B's draw flit.
+     - high
+     - The plan states the rule as the RTL has it: a walk not started
+       (engine busy, mask unknown, chunk not launched) counts as being at
+       row 0. The new launch keeps it.
+     - The pipeline model rerun with three chunks and a walk longer than one
+       chunk interval (:doc:`models`); the case as check ``dr13`` of
+       ``make bench-extra``.
+   * - DR-14
+     - The master is busy about 6 cycles a chunk over a long run, not 4, and
+       chunks to one die in turn with rising rows give merges about 10 cycles
+       apart.
+     - high
+     - Master load corrected in the plan; the units outside the lanes held to
+       8 cycles, with 7 as the aim at four lanes.
+     - ``make throughput``; the rising-row stream as check ``rising_rows`` of
+       ``make bench-extra``.
+   * - DR-15
+     - With the testbench locked, the tests that the tracker change needs
+       would sit outside every gate.
+     - high
+     - New checks go beside the bench in ``tests/extra``, and CI and ``make
+       signoff`` run them for both grades.
+     - ``make bench-extra``, a step of CI and a project check of ``make
+       signoff``.
+   * - DR-16
+     - A four-lane pass mark of 7 cycles cannot show a 6-cycle budget, since
+       the lanes give 6 there.
+     - low
+     - The four-lane figure is read against the 8-cycle budget and reported
+       against the 7 of the requirements.
+     - :doc:`/runs/009_throughput`.
+   * - DR-17
+     - Shared scan ports may leave no room for the three-lane grade's extra
+       flops at 600 per chain.
+     - low
+     - No change: 32 chains leave room for about 2,400 more flops.
+     - The floorplan check's chain lengths for both grades.
+   * - R5-1
+     - A link drop aborts a remote walk while its buffer still holds flits of
+       the chunk the assembler is on: flushing them all would leave the
+       assembler waiting, flushing none would shift later deltas.
+     - high
+     - No change to the RTL: the abort empties the buffer and the assembler
+       drops the remote dies of the chunk in progress from the cycle after
+       the fall, and the next chunk to that die walks in full. The plan now
+       says so (State tracker, Link drop).
+     - Bench runs ``d2d_reset`` and ``both_resets`` (resets in every cycle of
+       a sweep, mid-traffic); check ``link_reset`` of ``make bench-extra``.
+   * - R5-2
+     - A drop in the cycle of the hand-off, or after it, could leave the
+       assembler waiting for flits of an aborted walk.
+     - high
+     - As R5-1: the assembler's mask loses the remote dies from the cycle
+       after the fall whatever it latched, and a launched chunk loses them
+       before the hand-off.
+     - As R5-1.
+   * - R5-3
+     - The delta count at launch could differ from the flits a walk pushes,
+       for a dirty row that holds its old words, or a flag set in the cycle
+       before the launch.
+     - medium
+     - A walk puts a flit for every row it walks, with a mask of 0 where
+       nothing changed (now stated in the plan), and no chunk launches in
+       the write cycle of a merge, as before.
+     - Case ``directed`` (a row written back to its old value);
+       ``merge_race``.
+   * - R5-4
+     - The two outlines stated their keep-outs in different conventions.
+     - low
+     - Both keep-outs are given as the layout has them.
+     - ``make check-floorplan`` for each grade.
+   * - R5-5
+     - At three lanes the units outside the lanes (8.84 cycles) still set
+       the pace, and the goal of 9 has 0.16 cycles to spare. A stream with
+       more state rows a chunk is bound by the master at about 6 cycles a
+       row.
+     - medium
+     - Stated in the plan's Throughput paragraph and the README as open.
+     - :doc:`/runs/009_throughput`.
+   * - R5-6
+     - Both grades keep the top module's name with different outlines, so two
+       LEFs with one macro name would meet at a die top that took both.
+     - medium
+     - A die top takes the views of one grade. :doc:`integration` says so.
+     - None needed beyond the views' folder per grade.
+   * - R5-7
+     - A chunk with 64 flits ahead of its last state flit could fill the
+       ingress SRAM.
+     - low
+     - No change: state flits come before draw flits in a chunk, and a chunk
+       holds at most 32 state flits (:doc:`interface`).
+     - Case ``directed`` (S above 32, a chunk of 70 draw flits).
+   * - R5-8
+     - The full bits' value after a core reset was not given.
+     - low
+     - No change: a core reset clears the master and every shadow, and
+       :doc:`interface` states what a die must do on a core reset.
+     - ``core_reset`` and ``both_resets``.
+   * - R5-9
+     - "At most one chunk waits between its last merge and its launch" might
+       fail for chunks without state flits.
+     - low
+     - No change: a chunk without state flits still passes the single state
+       stage, which holds while a chunk waits for its launch.
+     - The pipeline model.
 
 Smaller points
 --------------
@@ -243,7 +381,7 @@ Point                                                         Where it is handle
 ============================================================  ===================================================
 The sequencer must overlap consecutive chunks to reach        ``bounds_xform`` interleaves the rows of
 ceil(24 / LANES) with the lanes' latency.                     consecutive chunks; ``workload`` measures it.
-A walk engine reserves queue space before it reads a row.     ``state_tracker`` reads only with dl_ready high.
+A walk engine reserves a place before it reads a row.         A read needs a place in the engine's delta buffer.
 Gray counters can advance by more than one in a core cycle,   ``retire_window`` takes a count per die per cycle.
 so retire logic takes several tokens per die per cycle.
 A local and a remote header can issue in the same cycle, so   The window takes both updates in one cycle.

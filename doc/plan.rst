@@ -71,11 +71,12 @@ d2d_link           core-to-d2d FIFO, Gray credit and token counters, link state
 wrappers           SRAM, clock gate, clock mux, synchronizer
 =================  ==================================================================  ==========
 
-LANES sits in ``wdrr_pkg`` and is set within 2 to 4 to come nearest to
-50,000 placed cells. The first synthesis gave 57,768 cells at 2 lanes, 62,722
-at 3 and 68,179 at 4, ten macros included, so LANES is 2 and the block is one
-chunk per 12 cycles in the transform. The sizes below replace the plan's
-estimates. Each unit was synthesized alone at the slow corner, so the column
+LANES is set within 2 to 4 by the define ``WDRR_LANES``, which each grade's
+design description gives (below, Grades). The first synthesis gave 57,768
+cells at 2 lanes, 62,722 at 3 and 68,179 at 4, ten macros included. Two lanes
+came nearest to 50,000 placed cells, so the first grade has two lanes and
+gives one chunk per 12 cycles in the transform. The sizes below replace the
+plan's estimates and are those of the two-lane grade. Each unit was synthesized alone at the slow corner, so the column
 adds up to more than the whole.
 
 =================  ========  ===================
@@ -143,9 +144,11 @@ Throughput
   ceil(24 / LANES) cycles, 8 at 3 lanes. Each row is a chain of three
   dependent multiply-adds, so the sequencer interleaves the rows of
   consecutive chunks to keep every lane busy. The goal is one chunk per
-  ceil(25 / LANES) cycles, 13 at the chosen 2 lanes (9 at 3 lanes, as the
-  locked limit states). Every other unit must sustain one chunk per 6 cycles
-  on the workload, so that the lanes remain the limit at 4 lanes too.
+  ceil(25 / LANES) cycles, 13 at 2 lanes and 9 at 3. Every other unit must
+  sustain one chunk per 8 cycles on the workload, so that three lanes remain
+  the limit, and the workload at 4 lanes in RTL simulation measures it,
+  since there the lanes give 6. The requirements' 7 cycles at four lanes is
+  the aim. The figures reached are under State tracker, Throughput.
 
 State tracker
 -------------
@@ -156,11 +159,38 @@ merge takes two master cycles. A word that changes sets the row's dirty flag
 for all four dies. The flags are 4 x 256 flops.
 
 Each die has a walk engine and a shadow. A walk step reads the master row and
-the shadow row, compares the four words on the next cycle, emits a delta flit,
-writes the master row into the shadow and clears the flag. The master's port
-serves merges and walk reads, one access a cycle. A walk engine reserves a
-place in its queue before it reads a row, so a full queue never loses a delta
-after the shadow has been written.
+the shadow row, compares the four words on the next cycle, puts a delta flit
+into the engine's delta buffer, writes the master row into the shadow and
+clears the flag. The master's port serves merges and walk reads, one access a
+cycle. A walk engine reads a row only when its delta buffer will have a place
+for the flit in the compare cycle, so a delta is never lost after the shadow
+has been written. The buffer holds ``DELTA_DEPTH`` flits: two when LANES is
+above 2, one at two lanes, where the lanes leave 12 cycles a chunk and the
+second place would only cost area.
+
+Launch and hand-off
+  A chunk launches when its merges are done, its mask is known and the walk
+  engines of its destinations are free. The launch starts the walks. The
+  chunk then waits as launched, keeping the mask, the full bits and the delta
+  counts of its launch, until the assembler takes it, while its walks read
+  ahead into their buffers. A second chunk can have its merges done while the
+  first waits, but it launches only after the first is taken. An engine is
+  free two cycles after its last compare, once the dirty search no longer
+  sees the flag it cleared. Its last flits may still wait in the buffer, and
+  the next walk's flits queue behind them, so each die's deltas stay in
+  chunk order. A walk puts one flit into the buffer for every row it walks,
+  with a word mask of 0 where the row holds its old words, so the count of
+  dirty rows at launch is the count of the chunk's delta flits.
+
+Link drop
+  While the link is down, every remote engine is held aborted: its walk stops
+  and its buffer is emptied, including flits of a chunk that the assembler
+  already holds. The assembler drops the remote dies of the chunk in progress
+  from the cycle after the fall and the remote queues are flushed, so no one
+  waits for those flits, and the next chunk for each remote die walks its
+  shadow in full. A launched chunk that still waits for the assembler drops
+  its remote dies as well, so that a link that comes back before the hand-off
+  cannot leave the assembler waiting for deltas of an aborted walk.
 
 Merge rule
   A merge for a later chunk goes ahead while earlier walks run, except where
@@ -176,7 +206,8 @@ Master port order
   A merge takes the master's port before a walk read in the same cycle. A
   walk counts as being at row p + 1 from the cycle in which it reads row p,
   since the row's words are captured by then. At most one chunk waits between
-  its last merge and its launch.
+  its last merge and its launch, and at most one launched chunk waits for the
+  assembler.
 
 Single-cycle loops
   Two steps close in one cycle by architecture: macro read data, a 32-bit
@@ -187,8 +218,40 @@ Single-cycle loops
 
 Cost of a walk
   A walked row costs its shadow two cycles and the master one read. In the
-  workload a chunk writes one row and goes to about 1.6 dies, so the master is
-  busy about 4 cycles of 9 and each shadow about 2.
+  workload a chunk writes one row and goes to about 1.6 dies. A dirtied row is
+  walked once for each of the four dies over a long run, and a die's dirty
+  rows pile up while it receives nothing, so a walk covers about 2.4 rows and
+  the master is busy about 6 cycles a chunk: 2 for the merge and about 4 walk
+  reads. Each shadow is busy about 2.
+
+Throughput
+  With the walks behind the assembler's header and the launch waiting for the
+  assembler, the units outside the lanes gave about 10.6 cycles a chunk. The
+  counters of a workload run at 3 lanes (:doc:`/runs/009_throughput`) put
+  the time in a loop: the next chunk's merge waits for the walks to pass its
+  row, the walks waited for the assembler's header and read at most one row
+  ahead of it, and the launch waited for the assembler to finish the chunk
+  before. The launch and hand-off above and the delta buffer cut that loop
+  without touching the merge rule or the master port order.
+
+  =======  ====================  =================
+  LANES    before (cycles)       now (cycles)
+  =======  ====================  =================
+  2        12.00                 12.00
+  3        10.65                 8.84
+  4        10.69                 8.80
+  =======  ====================  =================
+
+  The units outside the lanes now give about 8.8 cycles, so they still set
+  the pace at three lanes (the lanes give 8) and miss the 8-cycle budget.
+  Three lanes meet their goal of 9 cycles with 0.16 to spare. What remains is
+  the merge loop itself: a merge waits for the earlier walks to pass its row,
+  and the walks of the next chunk wait for that merge. A deeper buffer gives
+  little (8.6 cycles with four places), so the budget stays open. Note that
+  these figures hold for the workload's one state row per chunk. The master
+  costs about 6 cycles for every row that a chunk writes, so a stream of two
+  rows a chunk is bound by the master at about 12 cycles at any lane
+  count.
 
 Issue, credits and retire order
 -------------------------------
@@ -319,6 +382,28 @@ sees no skew. At FF the hold check into a macro uses the FF offset of
 -48 ps. The paths into the macros are checked at the first placement with
 the offsets applied as clock latency.
 
+Grades
+------
+
+The same RTL is built in two grades, which keep the top module
+``wimberley_drr``, its ports and pin sides, the clocks, modes and
+constraints, the ten macros, the three bands, the skew schedule, the power
+grid and the scan architecture.
+
+=======================  =====  ==============================  ===================  ===========================
+Grade                    LANES  Design description              Throughput goal      Die
+=======================  =====  ==============================  ===================  ===========================
+``wimberley_drr``        2      ``design.json``                 13 cycles a chunk    262.602 x 187.920 um
+``wimberley_drr_lanes3`` 3      ``designs/wimberley_drr_lanes3  9 cycles a chunk     268.758 x 192.240 um
+                                .json``
+=======================  =====  ==============================  ===================  ===========================
+
+make takes the grade as ``GRADE`` and builds it in ``build/GRADE``. Each grade
+has its own sign-off configuration in ``signoff/``, and its outline in
+``flow/grades/GRADE.tcl`` is its only input to the layout scripts beside the
+netlist. The delta buffer is the only part of the RTL sized by the grade
+beyond the lanes.
+
 Floorplan
 ---------
 
@@ -337,7 +422,18 @@ Outline
   (49,348 um2). These dimensions are fixed in the floorplan settings, so a
   later synthesis does not move the outline. The floorplan check holds the
   die to them and reports the starting utilization of the netlist it places
-  (54.02% for the frozen netlist). The keep-out is 66.204 x 63.315 um.
+  (54.02% for the frozen netlist). The keep-out is 66.204 x 63.315 um. This
+  is the two-lane grade's outline.
+
+Three-lane outline
+  The north band (five 256x128 and three channels, about 150 um) sets the
+  minimum width west of the keep-out, so the third lane widens the middle
+  band rather than the macro rows. The three-lane netlist at its freeze has
+  10,281 um2 of cells, which with the same macros gives 50,675 um2 of core
+  at 54%. At 1.4:1, snapped to 704 rows and 4,937 sites, the core is 266.598 x
+  190.080 um and the die 268.758 x 192.240 um (51,666 um2), at 54.00%. The
+  keep-out is 66.650 x 63.360 um. The two-lane grade's outline stays as
+  frozen, and its netlist now starts at 54.18%.
 
 =============  ============================================  ====================================================
 Region         Place                                         Contents
