@@ -27,6 +27,16 @@ foreach port {core_clk d2d_clk} {
   $mux setLocation $x $y
   puts [format "clock mux %s of %s at %.2f %.2f um" [$mux getName] $port [to_microns $x] [to_microns $y]]
 
+  # The select inverter goes beside the mux, where the select's other pin
+  # already is. Left where placement put it, its own weak output drove the
+  # long wire to the mux and broke the slew limit at the mux.
+  set inverter [[block] findInst [regsub {u_mux$} [$mux getName] u_select_inverter]]
+  if {$inverter eq "NULL"} {
+    error "no select inverter beside [$mux getName]"
+  }
+  set beside [expr {$x >= [$core xMax] - 2 * $width ? $x - [[$inverter getMaster] getWidth] : $x + $width}]
+  $inverter setLocation $beside $y
+
   # The tree builder may copy a gate of the clock network to split its load.
   # A copied mux gives the tree several roots, which the d2d balance and the
   # macro branches do not expect, so each mux stays one cell.

@@ -7,6 +7,11 @@ source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 # margins cover the difference and the wires that the ECO reroutes.
 set ::eco_setup_margin 10.0
 set ::eco_hold_margin 5.0
+
+# Shift ends get a wider hold margin. Chain heads fed by the scan_in ports
+# read 3 to 5 ps lower at sign-off than here after the ECO's own rerouting,
+# and a buffer on an SI pin costs no functional path anything.
+set ::eco_shift_hold_margin 12.0
 set ::eco_hold_buffer BUFx2_ASAP7_75t_R
 set ::eco_hold_buffers_at_end 4
 set ::eco_setup_passes 4
@@ -169,11 +174,11 @@ proc net_driver {net} {
   error "net [$net getName] has no driver"
 }
 
-proc pad_hold {mode scene} {
+proc pad_hold {mode scene margin} {
   set_mode $mode
   set added 0
   foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $::eco_hold_margin] {
+      -endpoint_path_count 1 -slack_max $margin] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} {
       eco_note [format "hold %s: port %s %.1f ps, not buffered" $mode \
@@ -183,7 +188,7 @@ proc pad_hold {mode scene} {
     set load [[block] findInst [get_full_name [get_cells -of_objects $endpoint]]]
     for {set i 0} {$i < $::eco_hold_buffers_at_end} {incr i} {
       set slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -scene $scene] 0] slack]
-      if {$slack >= $::eco_hold_margin} break
+      if {$slack >= $margin} break
       insert_buffer -buffer_cell $::eco_hold_buffer -load_pins $endpoint \
         -buffer_name hold -net_name hold_net
       set buffer [[net_driver [[$load findITerm [get_property $endpoint lib_pin_name]] getNet]] getInst]
@@ -196,8 +201,8 @@ proc pad_hold {mode scene} {
   return $added
 }
 
-set buffered [pad_hold func fast]
-incr buffered [pad_hold shift shift_fast]
+set buffered [pad_hold func fast $::eco_hold_margin]
+incr buffered [pad_hold shift shift_fast $::eco_shift_hold_margin]
 eco_note "cells resized $sized, hold buffers added $buffered"
 
 # placement and wires
