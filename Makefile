@@ -41,9 +41,24 @@ STAMPS := $(FLOW_WORK)/stamps
 RESULTS := $(FLOW_WORK)/results/asap7/wimberley_drr/base
 LOGS := $(FLOW_WORK)/logs/asap7/wimberley_drr/base
 REPORTS := $(FLOW_WORK)/reports/asap7/wimberley_drr/base
+
+# The placed design is the detailed placement's unless PLACE_STAGE=global,
+# which takes the global placement's, with its scan chains stitched but
+# before repair and legalization. CI checks that one.
+PLACE_STAGE ?= detail
+ifeq ($(PLACE_STAGE),detail)
+PLACED_STAMP := $(STAMPS)/place.done
 PLACED_ODB := $(RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_WORK)/placed.def
 PLACED_NETLIST := $(FLOW_WORK)/placed.v
+else ifeq ($(PLACE_STAGE),global)
+PLACED_STAMP := $(STAMPS)/globalplace.done
+PLACED_ODB := $(RESULTS)/3_3_place_gp.odb
+PLACED_DEF := $(FLOW_WORK)/global_placed.def
+PLACED_NETLIST := $(FLOW_WORK)/global_placed.v
+else
+$(error PLACE_STAGE must be detail or global)
+endif
 
 .PHONY: picture views check-views check-views-faults all synth floorplan globalplace place cts route finish layout placed check-placed \
   check-floorplan check-floorplan-faults check-clock check-vt power-sources check-power-sources signoff-quick early crossings signoff ci clean FORCE
@@ -147,17 +162,23 @@ floorplan globalplace place cts route finish: %: $(STAMPS)/%.done
 layout: finish
 
 # placed design as DEF and netlist
-$(PLACED_DEF) $(PLACED_NETLIST) &: $(STAMPS)/place.done scripts/export_layout.tcl
+$(PLACED_DEF) $(PLACED_NETLIST) &: $(PLACED_STAMP) scripts/export_layout.tcl
 	LAYOUT_ODB=$(PLACED_ODB) LAYOUT_DEF=$(PLACED_DEF) LAYOUT_NETLIST=$(PLACED_NETLIST) \
 	  $(ROUTER_BATCH) scripts/export_layout.tcl > $(FLOW_WORK)/export.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/export.log; exit 1; }
 
 placed: $(PLACED_DEF) $(PLACED_NETLIST)
 
+# The files that CI makes once for a grade, before it runs the checks on them
+# side by side. Each of those make calls takes them as -o.
+.PHONY: ci-made
+ci-made:
+	@echo $(SYNTH_DIR)/inputs.hash $(SYNTH_NETLIST) $(PLACED_STAMP) $(PLACED_DEF) $(PLACED_NETLIST)
+
 # constraints of both modes, macros and supplies of the placed design
-check-placed: $(STAMPS)/place.done
+check-placed: $(PLACED_STAMP)
 	for mode in func shift; do \
-	  LAYOUT_ODB=$(PLACED_ODB) MODE_SDC=constraints/$$mode.sdc CHECK_LOG=$(FLOW_WORK)/check_$$mode.sdc.log \
+	  PLACE_STAGE=$(PLACE_STAGE) LAYOUT_ODB=$(PLACED_ODB) MODE_SDC=constraints/$$mode.sdc CHECK_LOG=$(FLOW_WORK)/check_$$mode.sdc.log \
 	    $(ROUTER_BATCH) scripts/check_placed.tcl > $(FLOW_WORK)/check_$$mode.log 2>&1 || true; \
 	  grep -E '^FAIL|^placed design' $(FLOW_WORK)/check_$$mode.log | head -40; \
 	done
@@ -165,7 +186,7 @@ check-placed: $(STAMPS)/place.done
 	grep -q '^placed design: pass' $(FLOW_WORK)/check_shift.log
 
 # floorplan and scan targets of the placed design
-FLOORPLAN_CHECK = CHECK_OUTLINE=$(GRADE_OUTLINE) CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=$(FLOW_CONFIG) \
+FLOORPLAN_CHECK = PLACE_STAGE=$(PLACE_STAGE) CHECK_OUTLINE=$(GRADE_OUTLINE) CHECK_DEF=$(PLACED_DEF) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v CHECK_CONFIG=$(FLOW_CONFIG) \
   CHECK_CHAINS=$(RESULTS)/scan_chains.txt
 
 check-floorplan: $(PLACED_DEF)
@@ -173,7 +194,7 @@ check-floorplan: $(PLACED_DEF)
 
 # the same check on copies of the placed design with planted faults
 check-floorplan-faults: $(PLACED_DEF)
-	CHECK_OUTLINE=$(GRADE_OUTLINE) tests/floorplan/run.sh $(PLACED_DEF) $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(FLOW_WORK)/floorplan_faults
+	PLACE_STAGE=$(PLACE_STAGE) CHECK_OUTLINE=$(GRADE_OUTLINE) tests/floorplan/run.sh $(PLACED_DEF) $(RESULTS)/1_2_yosys.v $(RESULTS)/scan_chains.txt $(FLOW_WORK)/floorplan_faults
 
 # threshold voltage shares of the placed netlist
 check-vt: $(PLACED_NETLIST)

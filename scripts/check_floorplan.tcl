@@ -122,8 +122,20 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Global placement spreads the cells by density and lets a few reach over a
+# blockage's edge, which legalization then removes. So with PLACE_STAGE=global
+# a standard cell counts only where it reaches more than 2 um into the
+# keep-out. Macros, taps and the detailed placement are held to the edge.
+set global [expr {[info exists ::env(PLACE_STAGE)] && $::env(PLACE_STAGE) eq "global"}]
+set edge_allowance 2.0
+set inner_keepout [list [expr {$keepout_x0 + $edge_allowance}] [expr {$keepout_y0 + $edge_allowance}] \
+  [expr {$keepout_x1 - $edge_allowance}] [expr {$keepout_y1 - $edge_allowance}]]
 foreach inst [$block getInsts] {
-  if {[overlap [box_microns [$inst getBBox]] $keepout]} {
+  set zone $keepout
+  if {$global && ![$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set zone $inner_keepout
+  }
+  if {[overlap [box_microns [$inst getBBox]] $zone]} {
     fault "instance [$inst getName] lies in the keep-out"
   }
 }

@@ -1,5 +1,5 @@
 # Placed design against one mode's constraints, with its macros and supplies
-# LAYOUT_ODB, MODE_SDC, CHECK_LOG and LIBERTY_FILES come from make.
+# LAYOUT_ODB, MODE_SDC, CHECK_LOG, PLACE_STAGE and LIBERTY_FILES come from make.
 
 foreach lib $::env(LIBERTY_FILES) {
   read_liberty $lib
@@ -79,7 +79,11 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
   }
 }
-if {[catch {check_placement -verbose} message]} {
+# After global placement the standard cells are off their rows, so their
+# legality and their rail contacts wait for the detailed placement. The fixed
+# macros, taps and grid are judged at either stage.
+set global [expr {$::env(PLACE_STAGE) eq "global"}]
+if {!$global && [catch {check_placement -verbose} message]} {
   fail "placement: $message"
 }
 
@@ -103,13 +107,14 @@ foreach inst [$block getInsts] {
 if {$open > 20} {
   fail "[expr {$open - 20}] more supply pins are not on a supply net"
 }
+set grid_options [expr {$global ? "-floorplanning" : ""}]
 set supplies 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   incr supplies
-  if {[catch {check_power_grid -net [$net getName]} message]} {
+  if {[catch {check_power_grid -net [$net getName] {*}$grid_options} message]} {
     fail "supply net [$net getName]: $message"
   }
 }

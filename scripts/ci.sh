@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Continuous integration steps, run by `make ci`
+# Continuous integration steps of every grade, run by `make ci`
 
 set -u
 cd "$(dirname "$0")/.."
@@ -7,48 +7,176 @@ cd "$(dirname "$0")/.."
 logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
-passed=0
-failed=0
-failures=()
+begin=$SECONDS
+grades=(wimberley_drr wimberley_drr_lanes3)
 
-# A step passes only when its command exits 0. Its log stays in build/ci.
-step() {
-  local name=$1
-  shift
+# A step passes only when its command exits 0. Its log, and its exit status,
+# time, start, threads and command, stay in build/ci.
+run() {
+  local name=$1 threads=$2
+  shift 2
   local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   passed in $((SECONDS - start)) s"
+  THREADS=$threads "$@" > "$logs/$name.log" 2>&1
+  local status=$?
+  printf '%s %s %s %s\n%s\n' $status $((SECONDS - start)) $((start - begin)) "$threads" "$*" > "$logs/$name.status"
+  if ((status == 0)); then
+    echo "   $name passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
-    tail -25 "$logs/$name.log" | sed 's/^/   | /'
+    echo "   $name FAILED in $((SECONDS - start)) s"
   fi
 }
 
-step tools make --no-print-directory tools
-step lock signoff lock
-step functional-sign-off make --no-print-directory signoff-quick
-step model-cover python3 model/check_cover.py
-step bench-probes make --no-print-directory bench-faults
-step synthesis make --no-print-directory synth
-step placement make --no-print-directory place
-step placed-checks make --no-print-directory check-placed
-step vt-share make --no-print-directory check-vt
-step floorplan-checks make --no-print-directory check-floorplan
-step floorplan-check-faults make --no-print-directory check-floorplan-faults
-step scan-shift make --no-print-directory scan-shift
-step four-state make --no-print-directory xcheck
-step power-sources make --no-print-directory check-power-sources
-step equivalence make --no-print-directory equivalence
-step early-sign-off make --no-print-directory early
-step crossings make --no-print-directory crossings
+# thread budget
+# Each step has a fixed thread count, and starts only when that many of the
+# CI_THREADS cores are free, so the steps that run side by side never ask for
+# more. Steps start in the order below, so the long ones go first. The layout
+# takes eight threads, so CI_THREADS must be at least 8.
+free=${CI_THREADS:-15}
+declare -A threads_of
+
+reap() {
+  local pid=
+  wait -n -p pid
+  if [[ -z $pid ]]; then
+    echo "no step is running to free threads"
+    exit 1
+  fi
+  free=$((free + threads_of[$pid]))
+  unset "threads_of[$pid]"
+}
+
+start() {
+  while (($2 > free)); do
+    reap
+  done
+  free=$((free - $2))
+  echo "== $1 from $((SECONDS - begin)) s on $2 threads: ${*:3}"
+  run "$@" &
+  threads_of[$!]=$2
+}
+
+after() {
+  until [[ -f $logs/$1.status ]]; do
+    reap
+  done
+  [[ $(head -c 2 "$logs/$1.status") == "0 " ]]
+}
+
+# A step that can't run because the one before it failed fails too.
+skip() {
+  echo "not run, since $2 failed" > "$logs/$1.log"
+  printf '1 0 %s 0\nnot run\n' $((SECONDS - begin)) > "$logs/$1.status"
+  echo "   $1 FAILED: not run, since $2 failed"
+}
+
+grade_make() {
+  echo make --no-print-directory GRADE="$1"
+}
+
+# The bench is compiled without optimization here, since one generated C++
+# file of the Verilator model takes three minutes at Verilator's default -Os
+# and half a minute at -O0, while its runs take seconds either way. The fault
+# runs leave out the probe runs, which are a step of their own.
+bench_build=OPT_FAST=-O0
+
+# Steps start in this order, which puts the flow and the long steps first.
+start tools 1 make --no-print-directory tools
+start lock 1 signoff lock
+start model-cover 1 python3 model/check_cover.py
+for grade in "${grades[@]}"; do
+  start "$grade.synthesis" 4 $(grade_make "$grade") synth
+done
+
+# The flow stops at global placement, with the scan chains stitched, and the
+# placed design is written out as DEF and netlist.
+for grade in "${grades[@]}"; do
+  if after "$grade.synthesis"; then
+    start "$grade.placement" 8 $(grade_make "$grade") PLACE_STAGE=global placed
+  else
+    skip "$grade.placement" "$grade.synthesis"
+  fi
+done
+
+for grade in "${grades[@]}"; do
+  start "$grade.bench-faults" 2 $(grade_make "$grade") $bench_build -o bench-inside bench-faults
+done
+for grade in "${grades[@]}"; do
+  start "$grade.bench-probes" 2 $(grade_make "$grade") $bench_build bench-inside
+done
+for grade in "${grades[@]}"; do
+  start "$grade.functional-sign-off" 4 $(grade_make "$grade") signoff-quick
+done
+
+# A check of the placed design waits for its grade's placement. Its make
+# call gets the files that the flow made as -o, so that no two checks side
+# by side stamp or make them again while another reads them.
+declare -A made
+
+check() {
+  local grade=$1 name=$2 threads=$3 target=$4
+  if [[ ! -v made[$grade] ]]; then
+    made[$grade]=
+    if after "$grade.placement"; then
+      for file in $($(grade_make "$grade") PLACE_STAGE=global -s ci-made); do
+        made[$grade]+=" -o $file"
+      done
+    else
+      made[$grade]=failed
+    fi
+  fi
+  if [[ ${made[$grade]} == failed ]]; then
+    skip "$grade.$name" "$grade.placement"
+  else
+    start "$grade.$name" "$threads" $(grade_make "$grade") PLACE_STAGE=global ${made[$grade]} "$target"
+  fi
+}
+
+for entry in "early-sign-off 4 early" "crossings 2 crossings" "floorplan-check-faults 1 check-floorplan-faults" \
+    "scan-shift 2 scan-shift" "equivalence 4 equivalence" "placed-checks 2 check-placed" \
+    "floorplan-checks 1 check-floorplan" "vt-share 1 check-vt" "power-sources 1 check-power-sources"; do
+  for grade in "${grades[@]}"; do
+    check "$grade" $entry
+  done
+done
+
+for grade in "${grades[@]}"; do
+  start "$grade.four-state" 1 $(grade_make "$grade") xcheck
+  start "$grade.bench-extra" 2 $(grade_make "$grade") bench-extra
+done
+wait
+
+# report, in the order of the design's checks
+steps=(tools lock model-cover)
+for grade in "${grades[@]}"; do
+  for name in functional-sign-off bench-probes bench-faults four-state bench-extra synthesis placement \
+      placed-checks vt-share floorplan-checks floorplan-check-faults scan-shift power-sources equivalence \
+      early-sign-off crossings; do
+    steps+=("$grade.$name")
+  done
+done
+
+passed=0
+failed=()
+echo
+for name in "${steps[@]}"; do
+  if [[ ! -f $logs/$name.status ]]; then
+    printf '1 0 0 0\nnever started\n' > "$logs/$name.status"
+  fi
+  read -r status seconds start threads < "$logs/$name.status"
+  echo "== $name: $(sed -n 2p "$logs/$name.status")"
+  if ((status == 0)); then
+    passed=$((passed + 1))
+    echo "   passed in $seconds s, from $start s on $threads threads"
+  else
+    failed+=("$name")
+    echo "   FAILED in $seconds s, from $start s on $threads threads, last lines of $logs/$name.log:"
+    tail -25 "$logs/$name.log" | sed 's/^/   | /'
+  fi
+done
 
 echo
-if ((failed)); then
-  echo "failed: ${failures[*]}"
+if ((${#failed[@]})); then
+  echo "failed: ${failed[*]}"
 fi
-echo "$passed passed, $failed failed"
-((failed == 0))
+echo "$passed passed, ${#failed[@]} failed in $((SECONDS - begin)) s"
+((${#failed[@]} == 0))

@@ -11,7 +11,7 @@ work=$4
 here=$(dirname "$0")
 root=$here/../..
 mkdir -p "$work"
-: "${CHECK_OUTLINE:?the grade's outline}"
+: "${CHECK_OUTLINE:?the outline of the grade}"
 export CHECK_OUTLINE
 die_size=$(tclsh <(echo "source $CHECK_OUTLINE; puts [format {%.3f x %.3f} \$::die_width \$::die_height]"))
 
