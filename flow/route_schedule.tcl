@@ -9,6 +9,14 @@ source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]
 set ::macro_offset -80.0
 set ::macro_tolerance 4.0
 set ::schedule_corner slow
+
+# The plan's offset at FF. A branch's chain cells speed up more from SS to FF
+# than the tree's wires and buffers, so a branch set to SS alone came up to
+# 26 ps early at FF. Each branch is therefore set for the smaller of its two
+# errors, SS and FF, and a stage moves it about 0.58 as far at FF as at SS.
+set ::fast_corner fast
+set ::fast_macro_offset -48.0
+set ::fast_share 0.58
 set ::chain_buffer BUFx4_ASAP7_75t_SL
 set ::hold_margin 10.0
 set ::branch_cells 35.0
@@ -26,8 +34,11 @@ foreach threshold {SL L R} {
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
-proc slow_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene $::schedule_corner -digits 3 $pin]
+proc slow_arrival {pin {corner ""}} {
+  if {$corner eq ""} {
+    set corner $::schedule_corner
+  }
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no rising core_clk arrival at [get_full_name $pin]"
   }
@@ -36,11 +47,15 @@ proc slow_arrival {pin} {
 
 # A macro branch is held to the macro's arrival, the d2d chain to the mean
 # of the d2d registers, both against core_clk's mean.
-proc branch_error {role core_mean} {
-  if {$role eq "d2d"} {
-    return [expr {[mean_clock_arrival d2d_clk $::schedule_corner] - $core_mean}]
+proc branch_error {role core_mean {corner ""}} {
+  if {$corner eq ""} {
+    set corner $::schedule_corner
   }
-  set target [expr {$core_mean + $::macro_offset}]
+  set offset [expr {$corner eq $::fast_corner ? $::fast_macro_offset : $::macro_offset}]
+  if {$role eq "d2d"} {
+    return [expr {[mean_clock_arrival d2d_clk $corner] - $core_mean}]
+  }
+  set target [expr {$core_mean + $offset}]
   set buffer [[block] findInst clock_schedule_$role]
   set load [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
   foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
@@ -48,7 +63,14 @@ proc branch_error {role core_mean} {
       set load $pin
     }
   }
-  return [expr {[slow_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]] - $target}]
+  return [expr {[slow_arrival [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] $corner] - $target}]
+}
+
+# the larger of a branch's errors at SS and FF
+proc both_errors {role} {
+  set slow [branch_error $role $::core_mean]
+  set fast [branch_error $role $::fast_mean $::fast_corner]
+  return [list $slow $fast [expr {max(abs($slow), abs($fast))}]]
 }
 
 # The chain runs from the branch's tap buffer to the buffer beside the macro;
@@ -227,13 +249,12 @@ proc trim_branch {role core_mean} {
   set best {}
   foreach master_name $::macro_buffers {
     $buffer swapMaster [[ord::get_db] findMaster $master_name]
-    set error [branch_error $role $core_mean]
-    if {![llength $best] || abs($error) < abs([lindex $best 0])} {
-      set best [list $error $master_name]
+    lassign [both_errors $role] error fast worst
+    if {![llength $best] || $worst < [lindex $best 2]} {
+      set best [list $error $master_name $worst $fast]
     }
   }
-  lassign $best error master_name
-  $buffer swapMaster [[ord::get_db] findMaster $master_name]
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
   return $best
 }
 
@@ -249,9 +270,9 @@ proc trim_tap {role core_mean} {
   foreach size {4 6f 8 10 12 16f} {
     set master_name BUFx${size}_ASAP7_75t_SL
     $tap_cell swapMaster [[ord::get_db] findMaster $master_name]
-    set error [branch_error $role $core_mean]
-    if {![llength $best] || abs($error) < abs([lindex $best 0])} {
-      set best [list $error $master_name]
+    set worst [lindex [both_errors $role] 2]
+    if {![llength $best] || $worst < [lindex $best 0]} {
+      set best [list $worst $master_name]
     }
   }
   $tap_cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
@@ -268,19 +289,23 @@ set roles [lmap inst [[block] getInsts] {
 for {set round 1} {$round <= 3} {incr round} {
   read_routed_parasitics 5_schedule
   set core_mean [mean_clock_arrival core_clk $::schedule_corner]
+  set ::core_mean $core_mean
+  set ::fast_mean [mean_clock_arrival core_clk $::fast_corner]
   set edits 0
   foreach role $roles {
-    set error [branch_error $role $core_mean]
-    puts [format "round %d: branch %-8s %+6.1f ps from its target, core_clk mean %.1f ps" $round $role $error $core_mean]
-    if {abs($error) <= $::macro_tolerance} {
+    lassign [both_errors $role] error fast worst
+    puts [format "round %d: branch %-8s %+6.1f ps from its target at SS, %+6.1f at FF, core_clk mean %.1f ps" \
+      $round $role $error $fast $core_mean]
+    if {$worst <= $::macro_tolerance || (abs($error) <= $::macro_tolerance && abs($fast) <= 2 * $::macro_tolerance)} {
       continue
     }
     incr edits
     global_route -start_incremental
 
     # A chain stage, or a level of the tree, is worth about 19 ps at the slow
-    # corner.
-    set stages [expr {round($error / 19.0)}]
+    # corner. The shift that balances the SS and FF errors sets the count.
+    set shift [expr {-($error + $fast) / (1.0 + $::fast_share)}]
+    set stages [expr {round(-$shift / 19.0)}]
     set moved 0
     for {set i 0} {$i < $stages} {incr i} {
       if {[shorten_chain $role] || [retap_up $role]} {
@@ -296,12 +321,13 @@ for {set round 1} {$round <= 3} {incr round} {
     for {set i 0} {$i < -$stages} {incr i} {
       lengthen_chain $role
     }
-    lassign [trim_branch $role $core_mean] error master_name
-    if {$error > $::macro_tolerance} {
+    lassign [trim_branch $role $core_mean] error master_name worst fast
+    if {$error > $::macro_tolerance && $fast > $::macro_tolerance} {
       trim_tap $role $core_mean
-      lassign [trim_branch $role $core_mean] error master_name
+      lassign [trim_branch $role $core_mean] error master_name worst fast
     }
-    puts [format "         now %d cells, %s, %+6.1f ps" [llength [lindex [chain_of $role] 1]] $master_name $error]
+    puts [format "         now %d cells, %s, %+6.1f ps at SS, %+6.1f at FF" [llength [lindex [chain_of $role] 1]] \
+      $master_name $error $fast]
 
     detailed_placement
     foreach inst [lindex [chain_of $role] 1] {
