@@ -387,8 +387,9 @@ PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside be
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
 
 # layout picture for the README, drawn from the routed DEF
+PICTURE := doc/layout$(if $(filter wimberley_drr,$(GRADE)),,_lanes3).png
 picture: $(FINAL_DEF)
-	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=doc/$(GRADE).png QT_QPA_PLATFORM=offscreen \
+	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/picture.log; exit 1; }
 

@@ -9,11 +9,49 @@ edge connects on the east. This page gives what the top must provide and what
 it must not do. What the ports carry is specified in :doc:`interface`, and
 :doc:`plan` derives the sizes and margins.
 
-Unless a table names another source, its figures come from the closure run
-(commit c478ab6), ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a clean
-checkout: its routed layout, its whole sign-off
-(``build/signoff/wimberley_drr/report.json`` and its timing reports) and the
-project checks that follow it. The README gives the block's sign-off status.
+The block comes in two grades from one RTL, which a die top takes one at a
+time, since both keep the module name ``wimberley_drr``. The Grades section
+gives what differs, from the release 1.1 run (commit 7bd275c, clean
+checkout, ``runs/011_release.rst``). The tables after it describe the
+two-lane grade as the closure run of release 1.0 (commit c478ab6) measured
+it. Its outline, pins, straps, modes, resets and chains are unchanged in
+release 1.1, and where a figure moved, the Grades section gives the new one.
+The README gives the sign-off status.
+
+Grades
+------
+
+==============================  ===========================  ===========================
+Item                            ``wimberley_drr``            ``wimberley_drr_lanes3``
+==============================  ===========================  ===========================
+Lanes, throughput (workload)    2, one chunk per 12.0        3, one chunk per 8.84
+                                cycles                       cycles
+Outline                         262.602 x 187.920 um,        268.758 x 192.240 um,
+                                49,348 um2                   51,666 um2
+Core                            260.442 x 185.760 um         266.598 x 190.080 um
+Keep-out                        from (196.398, 124.605)      from (200.988, 127.575)
+                                to the north-east corner     to the north-east corner
+LEF                             one macro ``wimberley_drr``  the same name, its own
+                                of the outline above         outline, pins placed by
+                                                             the same script
+Mean arrival at the port        292.6 / 222.1 / 184.2 ps     300.9 / 228.0 / 189.2 ps
+registers, core_clk SS/TT/FF
+Mean arrival, scan_clk          419.5 / 320.7 / 265.3 ps     415.5 / 316.2 / 261.2 ps
+SS/TT/FF
+Shift slack, hold SS/TT/FF      +29.1 / +18.7 / +10.2 ps     +32.0 / +19.3 / +10.5 ps
+Liberty area, leakage at SS     49,348 um2, 1.86 mW          51,666 um2, 1.78 mW
+Power on the workload, TT       118.8 mW                     122.0 mW
+IR drop (worst rail)            1.29%, 9.02 mV               1.32%, 9.26 mV
+Scan chains                     31 of 530 to 531 flops,      31 of 573 to 574 flops,
+                                d2d chain of 367             d2d chain of 367
+==============================  ===========================  ===========================
+
+The three-lane grade's M7 straps keep the pitch of 10.8 um and stop below its
+own keep-out; its feed points for the IR analysis are in
+``signoff/wimberley_drr_lanes3.sources.toml``. The Liberty views of both
+grades read the setup of loc_ready and loc_token up to 12 ps less than the
+block's own timing (README, Closed and open), so a die top should keep that
+margin on those two inputs.
 
 Clocks
 ------

@@ -432,8 +432,10 @@ Three-lane outline
   10,281 um2 of cells, which with the same macros gives 50,675 um2 of core
   at 54%. At 1.4:1, snapped to 704 rows and 4,937 sites, the core is 266.598 x
   190.080 um and the die 268.758 x 192.240 um (51,666 um2), at 54.00%. The
-  keep-out is 66.650 x 63.360 um. The two-lane grade's outline stays as
-  frozen, and its netlist now starts at 54.18%.
+  keep-out is laid out as in the two-lane grade, from (200.988, 127.575) um
+  to the north-east corner of the die, 67.770 x 64.665 um. The two-lane
+  grade's outline stays as frozen, and its netlist now starts at 54.21% by
+  the floorplan check.
 
 =============  ============================================  ====================================================
 Region         Place                                         Contents

@@ -154,3 +154,83 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`008_release`
+   * - throughput
+     - dd95011, LANES 2, 3 and 4
+     - RTL simulation of the workload with counters
+     - not run
+     - not run
+     - 12.0 / 8.84 / 8.80 cycles a chunk
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`009_throughput`
+   * - grades-1
+     - 5ad6ad1, both grades
+     - three lanes routed, ECO, GDS; two lanes stopped in the clock stage
+       (copied mux)
+     - not read
+     - not read
+     - +46.5 three lanes (ECO summary)
+     - 0
+     - +10.1 func, -32.6 shift three lanes (ECO summary)
+     - not read
+     - 0
+     - :doc:`010_grades`
+   * - grades-2
+     - 5ad6ad1 and the mux kept whole, both grades
+     - routed, ECO, GDS, sign-off timing and electrical
+     - not read
+     - not read
+     - +48.1 / +40.9 (sign-off, func SS)
+     - 0
+     - +9.3 / +8.5 func, +2.6 / +4.2 shift (sign-off)
+     - not read
+     - 0
+     - :doc:`010_grades`
+   * - grades-3
+     - c2bb23f, both grades
+     - routed, ECO, GDS, sign-off timing and electrical, clock, floorplan
+       and budget checks
+     - 70,969 / 79,725
+     - not read
+     - +61.7 / +21.4 (sign-off, func SS)
+     - 0
+     - +10.4 / +10.5 func and shift (sign-off)
+     - not read
+     - 0
+     - :doc:`010_grades`
+   * - grades-4
+     - c5fe224 and a later tap for early branches, both grades
+     - routed, ECO, GDS, clock check (fails at FF)
+     - not read
+     - not read
+     - not kept
+     - not kept
+     - not kept
+     - not read
+     - 0
+     - :doc:`010_grades`
+   * - grades-5
+     - 7bd275c, both grades
+     - routed, ECO, GDS, clock check (passes)
+     - not read
+     - not read
+     - +50.9 / +25.1 (ECO summary)
+     - 0
+     - +10.9 / +11.8 func (ECO summary)
+     - not read
+     - 0
+     - :doc:`010_grades`
+   * - release-1.1
+     - 7bd275c, clean checkout (release 1.1), both grades
+     - routed, ECO, GDS, views, project checks (views check fails), whole
+       sign-off with --record and with --release (SIGNOFF PASS each)
+     - 70,971 / 79,642
+     - 11,513 / 12,667
+     - +61.7 / +25.2 (sign-off, func SS)
+     - 0
+     - +10.0 / +10.5 func, +10.2 / +10.5 shift (sign-off)
+     - not read
+     - 0
+     - :doc:`011_release`
