@@ -390,13 +390,12 @@ The same RTL is built in two grades, which keep the top module
 constraints, the ten macros, the three bands, the skew schedule, the power
 grid and the scan architecture.
 
-=======================  =====  ==============================  ===================  ===========================
-Grade                    LANES  Design description              Throughput goal      Die
-=======================  =====  ==============================  ===================  ===========================
-``wimberley_drr``        2      ``design.json``                 13 cycles a chunk    262.602 x 187.920 um
-``wimberley_drr_lanes3`` 3      ``designs/wimberley_drr_lanes3  9 cycles a chunk     268.758 x 192.240 um
-                                .json``
-=======================  =====  ==============================  ===================  ===========================
+==========================  =====  =====================================  ==================  ====================
+Grade                       LANES  Design description                     Throughput goal     Die
+==========================  =====  =====================================  ==================  ====================
+``wimberley_drr``           2      ``design.json``                        13 cycles a chunk   262.602 x 187.920 um
+``wimberley_drr_lanes3``    3      ``designs/wimberley_drr_lanes3.json``  9 cycles a chunk    268.758 x 192.240 um
+==========================  =====  =====================================  ==================  ====================
 
 make takes the grade as ``GRADE`` and builds it in ``build/GRADE``. Each grade
 has its own sign-off configuration in ``signoff/``, and its outline in
@@ -534,7 +533,7 @@ SLVT share                                  at most 28% of cells        project 
 Hold buffers                                under 8% of cell area       project script
 core_clk insertion delay                    at most 350 ps              project script
 Skew among flops outside the schedule       at most 80 ps               project script
-Schedule                                    within 15 ps at each corner project script
+Schedule                                    within 15 ps, every corner  project script
 Static IR drop                              2% per rail                 sign-off
 Throughput                                  ceil(25 / LANES) cycles     testbench figure, sign-off goal
 ==========================================  ==========================  ======================================
