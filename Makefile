@@ -223,7 +223,7 @@ VIEW_LAYOUT ?= $(STAMPS)/finish.done
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_SCRIPTS := scripts/write_layout_views.tcl scripts/write_spef_views.tcl scripts/write_sdc_views.tcl \
-  scripts/write_views.tcl
+  scripts/write_views.tcl scripts/raise_model_checks.py
 VIEW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 corner_liberty = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
   $(firstword $(sort $(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) \
@@ -235,7 +235,9 @@ VIEW_SETTINGS = LAYOUT_ODB=$(VIEW_RESULTS)/6_final.odb PLATFORM_DIR=$(VIEW_PLATF
 view_run = $(ROUTER_BATCH) $(1) > $(VIEWS)/logs/$(2).log 2>&1 || { tail -20 $(VIEWS)/logs/$(2).log; exit 1; }
 
 # The Liberty views come from the constraints without the input drivers,
-# which would otherwise be counted into every arc of the model.
+# which would otherwise be counted into every arc of the model. Input checks
+# that the model writer reads short of the block's own timing are raised to it
+# (scripts/raise_model_checks.py).
 views: $(VIEW_LAYOUT) $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) doc/plan.rst
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
@@ -257,8 +259,11 @@ views: $(VIEW_LAYOUT) $(VIEW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) doc/plan.rst
 	    libraries=VIEW_LIBERTY_$$corner; \
 	    $(VIEW_SETTINGS) VIEW_LIBERTY="$${!libraries}" VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	      VIEW_SDC=$(VIEWS)/logs/liberty_$$mode.sdc VIEW_SPEF=$(VIEWS)/wimberley_drr_$$corner.spef \
-	      VIEW_LIB=$(VIEWS)/wimberley_drr_$${mode}_$$corner.lib \
+	      VIEW_LIB=$(VIEWS)/wimberley_drr_$${mode}_$$corner.lib VIEW_CHECKS=$(VIEWS)/logs/checks_$${mode}_$$corner.tsv \
 	      $(call view_run,scripts/write_views.tcl,liberty_$${mode}_$$corner); \
+	    python3 scripts/raise_model_checks.py $(VIEWS)/wimberley_drr_$${mode}_$$corner.lib \
+	      $(VIEWS)/logs/checks_$${mode}_$$corner.tsv > $(VIEWS)/logs/raise_$${mode}_$$corner.log 2>&1 \
+	      || { cat $(VIEWS)/logs/raise_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
 

@@ -24,8 +24,9 @@ KEEPOUT_SHARES = (0.25, 1.0 / 3.0)
 KEEPOUT_TOLERANCE = 0.01
 
 # The model is timed by the router in a wrapper, with the block's own
-# constraints. Setup comes out as in the block, as the model takes it from
-# the same paths. Clock-to-output is looked up in the driver's table at the
+# constraints. Setup and hold come out as in the block: the model takes them
+# from the same paths, and the view script raises those that the model writer
+# reads short (paths through an output-to-output cell arc). Clock-to-output is looked up in the driver's table at the
 # whole load on the port, where the block's timer also sees the resistance
 # of the wire to it, and these differ by a picosecond or so. 5 ps, half a
 # percent of the core_clk period, is allowed.

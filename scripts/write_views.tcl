@@ -20,6 +20,52 @@ if {$::env(VIEW_MODE) eq "shift"} {
 
 write_timing_model -library_name wimberley_drr_$::env(VIEW_MODE)_$::env(VIEW_CORNER) $::env(VIEW_LIB)
 
+# The input checks of the block's own timing, for scripts/raise_model_checks.py
+# The model writer leaves out some paths through a cell arc from one output
+# pin to another: the kit's full adder times its SN output from its CON
+# output too. Its setup arcs then read up to 12 ps less than the block's own
+# timing, at the inputs whose worst path runs through an adder. The block's
+# setup and hold at each input are written here, from the same parasitics,
+# as the worst over the registers that each input edge reaches at zero input
+# and clock slew, with no uncertainty (the top's clocks bring it). Paths under
+# a set_max_delay are bounded apart and left out, as in the model.
+set_clock_uncertainty 0 [all_clocks]
+set clock_ports {}
+foreach clock [all_clocks] {
+  dict set clock_ports [get_name $clock] [get_full_name [get_property $clock sources]]
+}
+set checks {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in [dict values $clock_ports]} {
+    continue
+  }
+  foreach {check side} {setup max hold min} {
+    foreach edge {rise fall} {
+      foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+        if {[$end is_path_delay] || ![$end is_check]} {
+          continue
+        }
+        set clock [dict get $clock_ports [get_name [get_property $end endpoint_clock]]]
+        set points [get_property $end points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set required [expr {[get_property [lindex $points end] required] - [sta::time_sta_ui [$end target_clk_time]]}]
+        set margin [expr {$check eq "setup" ? $delay - $required : $required - $delay}]
+        set key [list $check $name $clock $edge]
+        if {![dict exists $checks $key] || $margin > [dict get $checks $key]} {
+          dict set checks $key $margin
+        }
+      }
+    }
+  }
+}
+set file [open $::env(VIEW_CHECKS) w]
+dict for {key margin} $checks {
+  puts $file [join [list {*}$key [format %.3f $margin]] "\t"]
+}
+close $file
+puts "[dict size $checks] input checks of the block in $::env(VIEW_CHECKS)"
+
 # area and leakage
 # The area is the block's footprint, keep-out included, as for any hard
 # macro. Leakage comes from the timer's power report at this corner.

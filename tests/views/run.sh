@@ -51,4 +51,25 @@ for fault in missing_port:'lef: port loc_token is missing' \
     status=1
   fi
 done
+# The raise of the model's input checks stops, and leaves the model as it
+# was, on a check that the model has no table for and on an unparsed line.
+for fault in no_table:'no table for 1 checks' unparsed_check:'unparsed line'; do
+  name=${fault%%:*}
+  expected=${fault#*:}
+  cp "$views/wimberley_drr_func_SS.lib" "$work/$name.lib"
+  if [ "$name" = no_table ]; then
+    printf 'setup\tno_such_port\tcore_clk\trise\t1.000\n' > "$work/$name.tsv"
+  else
+    printf 'setup\tloc_ready\tcore_clk\trise\n' > "$work/$name.tsv"
+  fi
+  python3 "$root/scripts/raise_model_checks.py" "$work/$name.lib" "$work/$name.tsv" > "$work/$name.log" 2>&1
+  result=$?
+  if [ $result -ne 0 ] && grep -q "$expected" "$work/$name.log" \
+      && cmp -s "$views/wimberley_drr_func_SS.lib" "$work/$name.lib"; then
+    echo "raise $name: stops as it should ($(head -1 "$work/$name.log" | cut -c1-150))"
+  else
+    echo "FAIL: raise $name exits $result without '$expected', or changed the model"
+    status=1
+  fi
+done
 exit $status
