@@ -11,8 +11,9 @@ it must not do. What the ports carry is specified in :doc:`interface`, and
 
 The block comes in two grades from one RTL, which a die top takes one at a
 time, since both keep the module name ``wimberley_drr``. The Grades section
-gives what differs, from the release 1.1 run (commit 7bd275c, clean
-checkout, ``runs/011_release.rst``). The tables after it describe the
+gives what differs, from the release 1.1 runs (commits 7bd275c and 82ba4fd,
+clean checkouts with the same layouts, ``runs/011_release.rst`` and
+``runs/013_release.rst``). The tables after it describe the
 two-lane grade as the closure run of release 1.0 (commit c478ab6) measured
 it. Its outline, pins, straps, modes, resets and chains are unchanged in
 release 1.1, and where a figure moved, the Grades section gives the new one.
@@ -48,10 +49,7 @@ Scan chains                     31 of 530 to 531 flops,      31 of 573 to 574 fl
 
 The three-lane grade's M7 straps keep the pitch of 10.8 um and stop below its
 own keep-out; its feed points for the IR analysis are in
-``signoff/wimberley_drr_lanes3.sources.toml``. The Liberty views of both
-grades read the setup of loc_ready and loc_token up to 12 ps less than the
-block's own timing (README, Closed and open), so a die top should keep that
-margin on those two inputs.
+``signoff/wimberley_drr_lanes3.sources.toml``.
 
 Clocks
 ------
@@ -453,8 +451,19 @@ Hand-off views
 ``make check-views`` checks them. The check requires the ports to agree across
 the LEF, the Liberty views, the netlists and the SPEF, reads the LEF into the
 router, and holds the Liberty port setup, hold and clock-to-output at SS and
-FF to within 5 ps of the block's own timing. In the closure run the largest
-difference was 1.03 ps (clock-to-output in ``shift`` at SS).
+FF to within 5 ps of the block's own timing.
+
+The model writer leaves out paths through a cell arc from one output pin to
+another, which the kit's full adder has (SN timed from CON). Where an input's
+worst path runs through full adders, as loc_ready's and loc_token's do into
+the retire window's counters, its setup arc came out up to 11.7 ps less than
+the block's own timing. The view script therefore times the block's input
+checks in the session that writes the model and raises any table that reads
+less than them by the shortfall (``scripts/raise_model_checks.py``; its log
+in ``build/GRADE/views/logs/raise_MODE_CORNER.log`` lists each raise). On the
+release 1.1 layouts this raised those two inputs' setup by up to 11.7 ps at
+SS and 6.3 ps at FF; every other raise was under 5 ps
+(``runs/012_views.rst``).
 
 .. list-table::
    :header-rows: 1

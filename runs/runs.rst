@@ -234,3 +234,27 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`011_release`
+   * - views-raise
+     - 82ba4fd, release 1.1 layouts of 7bd275c, both grades
+     - views and views check only (passes; the setup shortfall traced to the
+       full adder's CON to SN arc)
+     - 70,971 / 79,642
+     - 11,513 / 12,667
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`012_views`
+   * - release-1.1b
+     - 82ba4fd, clean checkout, both grades
+     - routed, ECO, GDS, views, sign-off with --release (SIGNOFF PASS each),
+       every project check passes
+     - 70,971 / 79,642
+     - 11,513 / 12,667
+     - +61.7 / +25.2 (sign-off, func SS)
+     - 0
+     - +10.0 / +10.5 func, +10.2 / +10.5 shift (sign-off)
+     - not read
+     - 0
+     - :doc:`013_release`
