@@ -462,7 +462,8 @@ checks in the session that writes the model and raises any table that reads
 less than them by the shortfall (``scripts/raise_model_checks.py``; its log
 in ``build/GRADE/views/logs/raise_MODE_CORNER.log`` lists each raise). On the
 release 1.1 layouts this raised those two inputs' setup by up to 11.7 ps at
-SS and 6.3 ps at FF; every other raise was under 5 ps
+SS and 6.3 ps at FF; every other raise was 0.01 ps, the rounding of the
+model's two decimals
 (``runs/012_views.rst``).
 
 .. list-table::

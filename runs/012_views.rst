@@ -41,7 +41,10 @@ that the capture register's early clock is left out, was wrong.
 
 The block's figure, with the arc, is the one the view should give: the
 kit's Liberty defines the arc and the router's own timing of the block counts
-it. Whether the sign-off command's timer counts it was not looked at.
+it. So does the sign-off command's timer: in the release run of 82ba4fd
+(``013_release``), the three-lane grade's worst setup path at SS, from
+loc_ready to ``u_retire.owed[0][5]`` in ``timing/func/SS/setup.rpt``, runs
+from ``_091333_/CON`` to ``_091333_/SN`` of one full adder.
 
 Change
 ------
@@ -71,8 +74,8 @@ func FF        17, +5.73 ps (loc_ready fall)  13, +6.25 ps (loc_token fall)
 shift SS/TT/FF 2 / 1 / 2, +0.01 ps            2 / 1 / 2, +0.01 ps
 =============  =============================  =============================
 
-The raises other than those of loc_ready and loc_token are under 5 ps, most
-of them 0.01 ps of rounding. The views check then passed for both grades:
+Every raise other than those of loc_ready and loc_token is 0.01 ps, the
+rounding of the model's two decimals. The views check then passed for both grades:
 
 ::
 
