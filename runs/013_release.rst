@@ -64,3 +64,17 @@ clock, IR drop, power, cells, five worst paths) stands for this build. The
 clock check gave the same insertion at SS (324.8 ps and 341.1 ps). The GDS
 hashes differ while the routed results agree; the GDS content was not
 compared beyond what the sign-off command's DRC and LVS read.
+
+Reproducibility of the three-lane clock tree
+--------------------------------------------
+
+The three-lane tree's insertion had moved between earlier layouts (337.8 to
+371.4 ps at SS, ``010_grades``). The three-lane grade was laid out again
+from commit ba55091, whose layout inputs are those of 82ba4fd, with ``make
+layout check-clock GRADE=wimberley_drr_lanes3`` in four more folders of
+different path lengths, at 8 threads (two folders), 4 threads and 10
+threads. Each gave the same clock check as the release runs: 341.1 ps at SS,
+260.2 ps at TT and 218.1 ps at FF, at the same latest pins. So the layout of
+one commit repeats across folders and thread counts; the earlier spread came
+between layouts of different commits. Nothing else of these layouts was
+compared.
