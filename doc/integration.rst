@@ -458,7 +458,7 @@ another, which the kit's full adder has (SN timed from CON). Where an input's
 worst path runs through full adders, as loc_ready's and loc_token's do into
 the retire window's counters, its setup arc came out up to 11.7 ps less than
 the block's own timing. The view script therefore times the block's input
-checks in the session that writes the model and raises any table that reads
+checks in the router run that writes the model and raises any table that reads
 less than them by the shortfall (``scripts/raise_model_checks.py``; its log
 in ``build/GRADE/views/logs/raise_MODE_CORNER.log`` lists each raise). On the
 release 1.1 layouts this raised those two inputs' setup by up to 11.7 ps at

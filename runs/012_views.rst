@@ -12,12 +12,12 @@ Cause
 
 Everything below was run in the router on the two-lane release layout
 (``6_final.odb`` of commit 7bd275c), with the SS libraries, the functional
-constraints without the input drivers and the view's SS parasitics, the
-session in which the view is written. The block's own setup at loc_ready
+constraints without the input drivers and the view's SS parasitics, as in
+the router run that writes the view. The block's own setup at loc_ready
 (zero input and clock slew, no uncertainty), the worst over its registers:
 
 =================================================  ============  ============
-Session                                            rise (ps)     fall (ps)
+Timing run                                         rise (ps)     fall (ps)
 =================================================  ============  ============
 block, as constrained                              112.16        109.87
 Liberty view as written (table at zero slews)      109.35        98.53
@@ -49,7 +49,7 @@ from ``_091333_/CON`` to ``_091333_/SN`` of one full adder.
 Change
 ------
 
-``scripts/write_views.tcl`` writes, in the same session as the model, the
+``scripts/write_views.tcl`` writes, in the same router run as the model, the
 block's setup and hold at every input edge and clock (the worst margin over
 the registers that it reaches, at zero slews, no uncertainty, paths under a
 set_max_delay left out). ``scripts/raise_model_checks.py`` then adds any
