@@ -87,3 +87,9 @@ macro_mw.fakeram7_64x256 = 6.0
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 9.0
+
+# outline at the grade's freeze: 54% starting utilization of its frozen netlist
+# (268.758 x 192.240 um, 51,666 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 51700.0
