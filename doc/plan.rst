@@ -209,6 +209,75 @@ Master port order
   its last merge and its launch, and at most one launched chunk waits for the
   assembler.
 
+Early launch and merge fence
+  Above two lanes a chunk does not wait for its last merge. Its state flits
+  pass the write stage one at a time, so the rows of all of them are known
+  once its last flit sits in the stage and the ones before it have merged.
+  From then on the chunk launches as soon as its mask is known and the
+  engines of its destinations are free. This is the early launch. The flit
+  in the stage fences the chunk's walks: each walks the flagged rows below
+  the flit's row (the fence row) and stops in front of it. The merge still
+  waits behind every earlier chunk's walk, as the merge rule says, but not
+  behind the walks that it fences.
+
+  While it is fenced, a walk never reads the fence row or a row above it and
+  never ends. A walk whose search offers a row above the fence, or no row at
+  all, waits. For the merge rule a fenced walk counts as being at the fence
+  row at most, whatever its search found, so that a later chunk's merge
+  ahead of the fence row still waits behind it.
+
+  The fence opens from the cycle in which the walks' dirty search sees the
+  flags that the merge's write set. The write sets them at the end of its
+  cycle W. The search takes its start row a cycle ahead and registers its
+  result, so the first row it gives that counts them comes in cycle W + 2.
+  From W + 2 on, each fenced walk searches again from the fence row itself
+  and walks on from whatever row comes first, which is the fence row when
+  the merge changed it. This is the same lag that keeps a normal launch out
+  of a merge's write cycle. A fence that opens in W + 1 lets the walk pass
+  the fence row unseen, and the die draws the chunk without its own state.
+
+  Take chunk 12, which writes row 17 and goes to dies 0 and 2. At its early
+  launch die 2 has flags on rows 5 and 40 and die 0 on row 40. Die 2's walk
+  sends row 5 and stops in front of row 17, and die 0's walk finds row 40
+  above the fence and waits. The merge changes a word of row 17 in cycle 100
+  and flags the row for every die. From cycle 102 both walks search from row
+  17, send it and then row 40.
+
+Delta count at an early launch
+  A merge sets a flag only where a word changes, so at an early launch a
+  die's count of delta flits is not yet known. It is fixed in the cycle after
+  the merge's write (W + 1): the count at launch, plus one for every die of
+  the chunk whose flag that write set from clear. Nothing else can change it
+  before the walk passes the fence row, since the walk has not read that row
+  and no other merge runs until the write is done (the stage holds one flit).
+  In the example, die 2's count goes from 2 to 3 and die 0's from 1 to 2. A
+  chunk with two flits on one row counts the row once: the first merge has
+  flagged it before the launch, and the second finds the flag set.
+
+  The chunk is offered to the assembler only once its counts are fixed, so
+  each header carries exactly the number of deltas that follow it. Until
+  then its walks read ahead into their delta buffers as far as these have
+  room. As only one launched chunk waits for the assembler, a later chunk
+  launches only after this one is taken, and so after its merge has written.
+  A later chunk is therefore fenced only by its own merge, and a launch in
+  the cycle after a write takes that write's flag from the recent-write
+  register, as a normal launch does. Should the counters show the assembler
+  waiting for the header, the header's queue entry may instead be reserved
+  at the hand-off and filled once the counts are fixed, with issue waiting
+  for it.
+
+  Everything else stands: each die still receives, for each chunk, exactly
+  the state of all merges up to and including that chunk in API order and
+  none after it, a delta buffer place is reserved before a row is read, a
+  flit is sent for every row walked, the master port order and both
+  single-cycle loops are unchanged, and no path is added from one macro's
+  read data to another macro's write port. A link drop aborts a fenced remote
+  walk as any other, and the chunk drops its remote dies as before.
+
+  The early launch is built only above two lanes, as the second place of the
+  delta buffer is. At two lanes the lanes leave 12 cycles a chunk and the
+  frozen outline has about 130 um2 left.
+
 Single-cycle loops
   Two steps close in one cycle by architecture: macro read data, a 32-bit
   compare and the merge mux to the same macro's write port, in the master's
