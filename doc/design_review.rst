@@ -6,8 +6,12 @@ the requirements and the plan alone, each looking for one kind of failure:
 ordinary operation, limits, errors and mode changes, and the budgets. A second
 read of the plan later added the cases R2-1 to R2-6, and a read of the
 finished block R3-1 to R3-5. A read of release 1.0 added R4-1 to R4-3, a
-read of the plan for the three-lane grade DR-13 to DR-17, and a read of the
-new launch and hand-off R5-1 to R5-9. Each finding below has a
+read of the plan for the three-lane grade DR-13 to DR-17, a read of the
+new launch and hand-off R5-1 to R5-9, a read of the plan for the four-lane
+grade DR-18 to DR-21, a read of release 1.1 R6-1 to R6-4, and a read of the
+early launch and merge fence, with the requirements and the plan alone,
+R7-1 to R7-13. Each finding
+below has a
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`testbench`.
 
@@ -372,6 +376,202 @@ Findings
      - No change: a chunk without state flits still passes the single state
        stage, which holds while a chunk waits for its launch.
      - The pipeline model.
+   * - DR-18
+     - The delta count taken at launch is wrong after an early launch. Chunk
+       12 writes row 17 and goes to dies 0 and 2. At its launch die 2 is
+       flagged at rows 5 and 40 (count 2) and die 0 at row 40 (count 1). The
+       merge then changes row 17 and flags it for every die, both walks send
+       it, and each die reads its last delta as a draw flit. A chunk without
+       state flits fenced by an earlier chunk's merge fails the same way.
+     - high
+     - A die's count is fixed once no merge of the chunk or an earlier one is
+       pending: the count at launch plus one for every die whose flag the
+       merge's write set from clear. The chunk is offered to the assembler
+       only then, so the header carries the count of the deltas that follow.
+       A later chunk launches only after the hand-off, so it is fenced only
+       by its own merge (plan, Delta count at an early launch).
+     - ``make bench-early``: a chunk whose own merge changes a clean row
+       after its early launch, a chunk without state flits behind a pending
+       merge, a chunk with two state flits on one row. The pipeline model
+       checks each die's count against the flits sent.
+   * - DR-19
+     - The fence opens before the dirty search sees the flag. Chunk 12's walk
+       to die 2 waits at row 17, the merge writes row 17 in cycle 100 and the
+       fence opens. The search still shows row 17 clean and offers row 40,
+       the walk passes row 17, and die 2 draws chunk 12 without its own
+       state. Chunk 13's merge on row 17 then goes ahead behind the walk, so
+       chunk 12's value is never sent.
+     - high
+     - The fence opens from the cycle in which the search sees the flags of
+       the merge's write (W + 2), and the fenced walk then searches again from
+       the fence row itself. While fenced, a walk counts for the merge rule as
+       being at the fence row at most (plan, Early launch and merge fence).
+     - The pipeline model carries the search lag. ``make bench-early``: a
+       fenced walk with a second dirty row ahead of the fence. A mutant that
+       opens the fence a cycle early must be killed.
+   * - DR-20
+     - The insertion plan cannot hold. 335 ps is 15 ps inside the limit, and
+       the released three-lane tree is at 341.1 ps with an unexplained spread
+       of 337.8 to 371.4 ps across commits. Scaled from two to three lanes
+       (16.3 ps for 7.4 um), the four-lane tree lands at about 349 to 356 ps.
+     - high
+     - The tree is closed on the three-lane grade first, on the new RTL: the
+       spread's cause found and removed, a budget by segment with the
+       latest-minus-mean tail bounded, every grade at most 335 ps, and a
+       margin no smaller than any spread still seen, before the four-lane
+       outline is fixed.
+     - ``make check-clock`` on each grade, the layouts that gave the extremes
+       rebuilt after the fix, and the segment budget against the measured
+       tree in the closure record.
+   * - DR-21
+     - A four-lane sign-off at about 36 GB peak on a 47 GB machine without
+       swap is killed, and a check that cannot run fails, so the release has
+       no SIGNOFF PASS.
+     - medium
+     - The three-lane sign-off's peak memory is measured, and the plan gives
+       the four-lane sign-off's thread setting and its expected peak, well
+       inside the free memory. ``make signoff`` runs one sign-off at a time,
+       and the record and release runs stay separate.
+     - Peak memory of each grade's sign-off in the release record.
+   * - R6-1
+     - The three-lane insertion has 8.9 ps to spare (341.1 ps against 350)
+       and moves between layouts for a cause not found.
+     - high
+     - As DR-20.
+     - As DR-20.
+   * - R6-2
+     - An input port feeds a carry chain. The three-lane grade's worst setup
+       path runs from ``loc_ready`` through a chain of full adders to
+       ``u_retire.owed[0][5]`` (+25.2 ps at SS), and the next four start at
+       ``loc_ready`` too. The port's 450 ps budget leaves the logic about half
+       a cycle, and a larger die leaves less.
+     - medium
+     - Only a select follows the port: the counts are worked out ahead for
+       both values of the ready and chosen by it. Any other input port with
+       more than a few levels after it is treated the same way.
+     - The equivalence of each grade's netlist with the RTL and the locked
+       bench, and the ports' worst paths before and after in the closure
+       record.
+   * - R6-3
+     - The views' input checks are raised by a script, so for the raised
+       ports the views check shows only that the raise was read back.
+     - medium
+     - Once R6-2 takes the adder chains off the port paths, ``make
+       check-views`` is run on every grade and the raises left are counted
+       by port. The raise stays a guarded step that reports every raise it
+       writes.
+     - ``make views`` and ``make check-views`` for every grade, with the
+       raise logs.
+   * - R6-4
+     - The three-lane picture shows grey squares inside the keep-out and pale
+       squares across the macros on a diagonal, which the two-lane picture
+       does not.
+     - low
+     - Whether they are tiles of the drawing or objects of the layout is
+       found, and every grade's picture shows the same layers in the same
+       way.
+     - ``make picture`` for every grade.
+   * - R7-1
+     - A fenced walk told to search again from the fence row skips its own
+       flagged rows below the fence. Chunk 12, fence row 17, die 2 flagged at
+       rows 5, 9, 13 and 40: the walk reads row 5, its buffer is full, the
+       fence opens, and rows 9 and 13 are never sent, so the header's count
+       is two more than the flits.
+     - high
+     - Only a walk that waits in front of the fence searches again from the
+       fence row. A walk still below the fence goes on from its own row
+       (plan, Early launch and merge fence).
+     - ``make bench-early`` (fenced walk with rows below and ahead of the
+       fence under buffer stalls); the pipeline model with two rows below the
+       fence.
+   * - R7-2
+     - A header reserved in the queue before the counts are fixed would let
+       the next chunk launch before the merge writes. A chunk without state
+       flits to die 1 then walks past row 17 before chunk 12's merge writes
+       it.
+     - high
+     - No such variant: a chunk is handed over only once its counts are
+       fixed, and the next launch comes after the hand-off.
+     - ``make bench-early`` (a chunk without state flits behind a pending
+       merge).
+   * - R7-3
+     - A die walked in full has a count of 256. Adding one for the fenced
+       merge's flag gives 257 against 256 flits.
+     - high
+     - A chunk with a die to walk in full does not launch early.
+     - ``make bench-early`` (link drop during an early walk, then the next
+       chunk to that die).
+   * - R7-4
+     - Whether an aborted remote walk still counts for the merge rule was not
+       stated; if it did, later merges would wait while the link is down.
+     - medium
+     - An aborted walk counts as ended from the cycle after the fall, and its
+       engine is free (plan, Link drop). The RTL already behaves so.
+     - Bench runs ``d2d_reset`` and ``both_resets``; ``make bench-early``
+       (link drop during an early walk).
+   * - R7-5
+     - What a die holds after a drop was not stated: an aborted walk has
+       written the shadow for rows whose flits were thrown away.
+     - medium
+     - A full walk sends all four words of every row with a full mask,
+       whatever the shadow holds (plan, Link drop). The RTL already does.
+     - Check ``link_reset`` of ``make bench-extra``.
+   * - R7-6
+     - A walk's position for the merge rule was defined twice, by reads and
+       by the search.
+     - medium
+     - Defined once: the row the search offers next, p + 1 from the read of
+       row p, or the end, capped at the fence row while fenced.
+     - The pipeline model.
+   * - R7-7
+     - The cycle in which the fenced walk's search is given the fence row was
+       not stated.
+     - medium
+     - A cycle table: the search is given the fence row in W, runs in W + 1
+       and offers the row in W + 2.
+     - A mutant that opens the fence a cycle early must be killed by ``make
+       bench-early``.
+   * - R7-8
+     - A launch in a merge's write cycle and the recent-write register were
+       not defined for the early launch.
+     - medium
+     - No chunk launches in a merge's write cycle, early or not. The register
+       holds the row of the previous cycle's write for one cycle, with a bit
+       set when a word changed.
+     - Bench run ``merge_race``; ``make bench-early``.
+   * - R7-9
+     - The early launch is set by the grade too, but the Grades section named
+       only the delta buffer.
+     - low
+     - Both named, with their parameters.
+     - The bench at LANES 2, 3 and 4.
+   * - R7-10
+     - How walk reads share the master port was not stated.
+     - low
+     - Round robin among the engines that ask (plan, State tracker).
+     - The pipeline model.
+   * - R7-11
+     - When an engine with nothing to walk is free was not defined.
+     - low
+     - No change: an engine whose die has no flagged row at launch does not
+       start and stays free.
+     - The pipeline model.
+   * - R7-12
+     - How the tracker knows a chunk's last state flit was not stated.
+     - low
+     - The ingress marks it, and a chunk without state flits passes the stage
+       as one empty entry.
+     - Case ``directed`` (chunks with 0, 1 and many state flits).
+   * - R7-13
+     - The 7-cycle goal at four lanes is not plausibly reached by the early
+       launch alone: the master port is busy about 6 cycles a chunk, and a
+       cycle estimate in the review gives 7.1 cycles for an ideal tracker
+       with it.
+     - medium
+     - A shared walk read: engines that ask for the same row in one cycle
+       take one master read. The figures reached are measured and reported.
+     - ``make throughput`` at 2, 3 and 4 lanes with the busy and waiting
+       counters.
 
 Smaller points
 --------------

@@ -162,7 +162,8 @@ Each die has a walk engine and a shadow. A walk step reads the master row and
 the shadow row, compares the four words on the next cycle, puts a delta flit
 into the engine's delta buffer, writes the master row into the shadow and
 clears the flag. The master's port serves merges and walk reads, one access a
-cycle. A walk engine reads a row only when its delta buffer will have a place
+cycle, and grants walk reads round robin among the engines that ask. A walk
+engine reads a row only when its delta buffer will have a place
 for the flit in the compare cycle, so a delta is never lost after the shadow
 has been written. The buffer holds ``DELTA_DEPTH`` flits: two when LANES is
 above 2, one at two lanes, where the lanes leave 12 cycles a chunk and the
@@ -188,7 +189,11 @@ Link drop
   already holds. The assembler drops the remote dies of the chunk in progress
   from the cycle after the fall and the remote queues are flushed, so no one
   waits for those flits, and the next chunk for each remote die walks its
-  shadow in full. A launched chunk that still waits for the assembler drops
+  shadow in full. A full walk reads every row and sends all four words of
+  each with a full word mask, whatever its shadow holds, so rows whose flits
+  an abort threw away reach the die again. An aborted walk counts as ended
+  from the cycle after the fall, for the merge rule too, and its engine is
+  free then. A launched chunk that still waits for the assembler drops
   its remote dies as well, so that a link that comes back before the hand-off
   cannot leave the assembler waiting for deltas of an aborted walk.
 
@@ -213,8 +218,12 @@ Early launch and merge fence
   Above two lanes a chunk does not wait for its last merge. Its state flits
   pass the write stage one at a time, so the rows of all of them are known
   once its last flit sits in the stage and the ones before it have merged.
-  From then on the chunk launches as soon as its mask is known and the
-  engines of its destinations are free. This is the early launch. The flit
+  The ingress marks each chunk's last state flit, and a chunk without state
+  flits passes the stage as one empty entry. From then on the chunk launches
+  as soon as its mask is known and the engines of its destinations are free.
+  This is the early launch. A chunk that has a die to walk in full (the first
+  chunk for a remote die after a link drop) does not launch early, and no
+  chunk launches in a merge's write cycle, early or not. The flit
   in the stage fences the chunk's walks: each walks the flagged rows below
   the flit's row (the fence row) and stops in front of it. The merge still
   waits behind every earlier chunk's walk, as the merge rule says, but not
@@ -222,19 +231,35 @@ Early launch and merge fence
 
   While it is fenced, a walk never reads the fence row or a row above it and
   never ends. A walk whose search offers a row above the fence, or no row at
-  all, waits. For the merge rule a fenced walk counts as being at the fence
-  row at most, whatever its search found, so that a later chunk's merge
-  ahead of the fence row still waits behind it.
+  all, waits in front of the fence. A walk's position for the merge rule is
+  defined once: the row its search offers next, or p + 1 from the cycle in
+  which it reads row p, or the end when it is done. While fenced it is
+  capped at the fence row, so that a later chunk's merge at or ahead of the
+  fence row waits behind the walk.
 
   The fence opens from the cycle in which the walks' dirty search sees the
   flags that the merge's write set. The write sets them at the end of its
   cycle W. The search takes its start row a cycle ahead and registers its
-  result, so the first row it gives that counts them comes in cycle W + 2.
-  From W + 2 on, each fenced walk searches again from the fence row itself
-  and walks on from whatever row comes first, which is the fence row when
-  the merge changed it. This is the same lag that keeps a normal launch out
-  of a merge's write cycle. A fence that opens in W + 1 lets the walk pass
-  the fence row unseen, and the die draws the chunk without its own state.
+  result, so the first row it gives that counts them comes in cycle W + 2:
+
+  ==========  ==============================================================
+  Cycle       Fenced walk waiting in front of the fence
+  ==========  ==============================================================
+  W           merge writes the fence row; the search is given the fence row
+              itself as its start
+  W + 1       the search runs on the flags that include the write
+  W + 2       its row is offered, the fence row if the merge changed it; the
+              walk may read it
+  W + 3       compare, shadow write, flag cleared, delta into the buffer
+  ==========  ==============================================================
+
+  Only a walk that waits in front of the fence searches again from the fence
+  row. A walk that is still below the fence goes on from its own row, since
+  it has flagged rows left below the fence that it must still send, and it
+  meets the fence as an open one. This is the same lag that keeps a normal
+  launch out of a merge's write cycle. A fence that opens a cycle early lets
+  the walk pass the fence row unseen, and the die draws the chunk without its
+  own state.
 
   Take chunk 12, which writes row 17 and goes to dies 0 and 2. At its early
   launch die 2 has flags on rows 5 and 40 and die 0 on row 40. Die 2's walk
@@ -259,12 +284,13 @@ Delta count at an early launch
   then its walks read ahead into their delta buffers as far as these have
   room. As only one launched chunk waits for the assembler, a later chunk
   launches only after this one is taken, and so after its merge has written.
-  A later chunk is therefore fenced only by its own merge, and a launch in
-  the cycle after a write takes that write's flag from the recent-write
-  register, as a normal launch does. Should the counters show the assembler
-  waiting for the header, the header's queue entry may instead be reserved
-  at the hand-off and filled once the counts are fixed, with issue waiting
-  for it.
+  A later chunk is therefore fenced only by its own merge. A launch in the
+  cycle after a write takes that write's flag from the recent-write
+  register, as a normal launch does: it holds the row of the previous
+  cycle's merge write for one cycle, with a bit set when that write changed
+  a word. No header is handed over before its counts are fixed, since a
+  later chunk could then launch and walk past a row that the merge has
+  still to write.
 
   Everything else stands: each die still receives, for each chunk, exactly
   the state of all merges up to and including that chunk in API order and
@@ -274,8 +300,16 @@ Delta count at an early launch
   read data to another macro's write port. A link drop aborts a fenced remote
   walk as any other, and the chunk drops its remote dies as before.
 
-  The early launch is built only above two lanes, as the second place of the
-  delta buffer is. At two lanes the lanes leave 12 cycles a chunk and the
+  Shared walk read. Where several engines ask for the same row in one cycle,
+  the granted read serves each of them that has a buffer place: the master's
+  read bus reaches every channel, and each engine compares with its own
+  shadow. A dirtied row is walked once for each die, and the walks of one
+  chunk often meet on the same row, so this saves master cycles on the loop
+  that sets the pace. Each engine's position moves as if it had read the row
+  itself.
+
+  The early launch and the shared walk read are built only above two lanes,
+  as the second place of the delta buffer is. At two lanes the lanes leave 12 cycles a chunk and the
   frozen outline has about 130 um2 left.
 
 Single-cycle loops
@@ -469,8 +503,9 @@ Grade                       LANES  Design description                     Throug
 make takes the grade as ``GRADE`` and builds it in ``build/GRADE``. Each grade
 has its own sign-off configuration in ``signoff/``, and its outline in
 ``flow/grades/GRADE.tcl`` is its only input to the layout scripts beside the
-netlist. The delta buffer is the only part of the RTL sized by the grade
-beyond the lanes.
+netlist. The delta buffer's depth and the early launch are the only parts of
+the RTL set by the grade beyond the lanes, both from ``LANES`` in the
+package (``DELTA_DEPTH`` and ``EARLY_LAUNCH``).
 
 Floorplan
 ---------
