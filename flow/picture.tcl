@@ -19,9 +19,30 @@ foreach control {"Instances/Physical/Fill cell" "Misc/Instances/Names"} {
   lappend hidden -display_option [list $control false]
 }
 
+# The placement-blockage hatch is hidden as well. The viewer paints it over
+# the keep-out and over every macro, and at many scales it comes out as grey
+# and pale squares some 16 um wide on a diagonal instead of a fine hatch.
+lappend hidden -display_option [list "Blockages/Placement" false]
+
+# drawn area
+# The die and a margin for the port markers, which stand outside the edge.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {0.03 * [$die dx] / $dbu}]
+set area [list \
+  [expr {[$die xMin] / double($dbu) - $margin}] [expr {[$die yMin] / double($dbu) - $margin}] \
+  [expr {[$die xMax] / double($dbu) + $margin}] [expr {[$die yMax] / double($dbu) + $margin}]]
+
 # Cells are drawn only where they span a few pixels, so the picture is drawn
-# large and then scaled down.
+# large and then scaled down. Every grade is drawn at the same scale, so that
+# each shows the same detail.
+set microns_per_pixel 0.125
 set large [file rootname $::env(LAYOUT_PICTURE)]_large.png
-save_image -width 2000 {*}$hidden $large
-exec convert $large -resize 900x -colors 64 $::env(LAYOUT_PICTURE)
+save_image -area $area -resolution $microns_per_pixel {*}$hidden $large
+
+# The PNG is written without time stamps, so that an unchanged layout gives
+# an unchanged file.
+exec convert $large -resize 900x -colors 64 -define png:exclude-chunks=date,time \
+  $::env(LAYOUT_PICTURE)
 file delete $large
