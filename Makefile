@@ -392,7 +392,9 @@ PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside be
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
 
 # layout picture for the README, drawn from the routed DEF
-PICTURE := doc/layout$(if $(filter wimberley_drr,$(GRADE)),,_lanes3).png
+# doc/layout.png for the two-lane grade, doc/layout_lanes3.png and so on for
+# the others
+PICTURE := doc/layout$(patsubst wimberley_drr%,%,$(GRADE)).png
 picture: $(FINAL_DEF)
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_PICTURE=$(PICTURE) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture.log 2>&1 \
