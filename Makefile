@@ -16,7 +16,7 @@ export PDK_ROOT ?= /opt/pdk
 # A grade is one build of the same RTL: its design description gives the
 # lane count as a define, and it has its own outline, sign-off configuration
 # and build folder, so the grades build side by side.
-GRADES := wimberley_drr wimberley_drr_lanes3
+GRADES := wimberley_drr wimberley_drr_lanes3 wimberley_drr_lanes4
 GRADE ?= wimberley_drr
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE must be one of $(GRADES))

@@ -8,7 +8,7 @@ logs=build/ci
 rm -rf "$logs"
 mkdir -p "$logs"
 begin=$SECONDS
-grades=(wimberley_drr wimberley_drr_lanes3)
+grades=(wimberley_drr wimberley_drr_lanes3 wimberley_drr_lanes4)
 
 # A step passes only when its command exits 0. Its log, and its exit status,
 # time, start, threads and command, stay in build/ci.
