@@ -17,6 +17,29 @@ const
   -- true makes the assembler take a chunk only once its walks have ended
   HANDOFF_AFTER_WALKS: false;
 
+  -- early launch with its merge fence, and the shared walk read, as built
+  -- above two lanes
+  EARLY_LAUNCH: true;
+  SHARED_READ: true;
+
+  -- true opens the fence in W + 1, on a search that ran before the write
+  FENCE_ONE_CYCLE_EARLY: false;
+
+  -- true searches again from the fence row for every fenced walk, also for
+  -- one still below the fence
+  RESEARCH_EVERY_FENCED_WALK: false;
+
+  -- true leaves a fenced walk's position uncapped for the merge rule
+  NO_POSITION_CAP: false;
+
+  -- true keeps the delta count of an early launch as it was at the launch
+  COUNT_WITHOUT_MERGE_FLAG: false;
+
+  -- true offers a chunk's mask only once its merge is done or held back by
+  -- an earlier walk, as when the mask comes from the transform long after
+  -- the state flit; the traces then read as bench cases
+  LATE_MASK: false;
+
 type
   row_t: 0..ROWS - 1;
   count_t: 0..ROWS;
@@ -27,6 +50,7 @@ type
   slot_t: 0..DELTA_DEPTH - 1;
   held_t: 0..DELTA_DEPTH;
   word_t: 0..1;
+  fence_t: enum { NO_FENCE, FENCE_CLOSED, FENCE_WRITTEN };
   mask_code_t: 0..(1 << DIES) - 1;
   table_code_t: 0..(1 << ROWS) - 1;
   row_words_t: array [row_t] of word_t;
@@ -42,9 +66,10 @@ type
   end;
 
   engine_t: record
-    -- walk position, the next row to read
+    -- walk position, the next row to read, or ROWS while a fenced walk has
+    -- no row left
     walking: boolean;
-    next_row: row_t;
+    next_row: count_t;
     walk_chunk: chunk_t;
 
     -- search result, taken in the cycle after a read
@@ -104,7 +129,14 @@ type
     launched: chunk_count_t;
     taken: chunk_count_t;
 
-    -- delta counts kept from the launch while the chunk waits
+    -- Fence of an early launch, on the walks of chunk launched - 1. It is
+    -- closed from the launch to the merge write (cycle W), written in W + 1
+    -- while the search runs on the new flags, and gone from W + 2.
+    fence: fence_t;
+    fence_row: row_t;
+
+    -- delta counts kept from the launch while the chunk waits, with the
+    -- flags that its own merge sets after an early launch
     launched_count: die_counts_t;
 
     -- destination mask offered by the ownership test, for chunk taken
@@ -157,31 +189,49 @@ begin
   return n;
 end;
 
--- A walk has passed the row it is comparing.
-function position(e: engine_t): count_t;
+function fenced(t: tracker_t; k: die_t): boolean;
 begin
-  if !e.walking then
-    return ROWS;
-  elsif e.compare_valid then
-    return e.compare_row + 1;
-  else
-    return e.next_row;
-  end;
+  return t.fence != NO_FENCE & t.engine[k].walking & t.engine[k].walk_chunk + 1 = t.launched;
 end;
 
--- merge rule
+-- no compare, and the search offers the fence row or above, or nothing
+function waits_at_fence(t: tracker_t; k: die_t): boolean;
+begin
+  return fenced(t, k) & !t.engine[k].compare_valid & t.engine[k].next_row >= t.fence_row;
+end;
+
+-- A walk has passed the row it is comparing. A fenced walk counts as being
+-- at the fence row at most.
+function position(t: tracker_t; k: die_t): count_t;
+  var p: count_t;
+begin
+  if !t.engine[k].walking then
+    p := ROWS;
+  elsif t.engine[k].compare_valid then
+    p := t.engine[k].compare_row + 1;
+  else
+    p := t.engine[k].next_row;
+  end;
+  if !NO_POSITION_CAP & fenced(t, k) & p > t.fence_row then
+    p := t.fence_row;
+  end;
+  return p;
+end;
+
+-- Merge rule. The merge passes only the walks that it fences, those of its
+-- own chunk after an early launch.
 function merge_allowed(t: tracker_t; row: row_t): boolean;
   var ignored: boolean;
 begin
-  if !OLD_MERGE_RULE & t.launched != t.st_next then
+  if !OLD_MERGE_RULE & t.launched < t.st_next then
     return false;
   end;
   for k: die_t do
-    ignored := false;
+    ignored := t.engine[k].walking & t.engine[k].walk_chunk = t.st_next;
     if IGNORE_WAITING_WALKS & t.launched > t.taken & t.engine[k].walking then
-      ignored := t.engine[k].walk_chunk = t.taken;
+      ignored := ignored | t.engine[k].walk_chunk = t.taken;
     end;
-    if !ignored & row >= position(t.engine[k]) then
+    if !ignored & row >= position(t, k) then
       return false;
     end;
   end;
@@ -208,7 +258,7 @@ end;
 
 function finished(t: tracker_t): boolean;
 begin
-  if t.taken < CHUNKS | t.assembler.busy | t.merge_valid then
+  if t.taken < CHUNKS | t.assembler.busy | t.merge_valid | t.fence != NO_FENCE then
     return false;
   end;
   for k: die_t do
@@ -269,6 +319,7 @@ begin
   t.merged := 0;
   t.launched := 0;
   t.taken := 0;
+  t.fence := NO_FENCE;
   t.own_offered := false;
   t.assembler.busy := false;
 end;
@@ -328,6 +379,8 @@ end;
 ruleset code: mask_code_t do
   rule "mask offered"
     !s.own_offered & s.taken < CHUNKS
+    & (!LATE_MASK | s.merged > s.taken
+       | s.st_offered & s.st_next = s.taken & !merge_allowed(s, s.st_row))
   ==>
   begin
     s.own_offered := true;
@@ -346,12 +399,33 @@ begin
   reset_tracker(s, 0, 0);
 end;
 
+-- A ready bit that nothing in the cycle could use is left at 0, which
+-- drops firings that repeat another one and loses no behaviour.
+function ready_used(t: tracker_t; ready_code: 0..(1 << (DIES + 1)) - 1): boolean;
+  var done: boolean;
+begin
+  done := t.assembler.busy;
+  for k: die_t do
+    if t.assembler.busy & t.assembler.mask[k]
+       & (t.assembler.header_pending[k] | t.assembler.deltas_left[k] > 0) then
+      done := false;
+    end;
+    if ((ready_code >> k) & 1) = 1 then
+      if !(t.assembler.busy & t.assembler.mask[k]
+           & (t.assembler.header_pending[k] | t.assembler.deltas_left[k] > 0 & t.engine[k].held > 0)) then
+        return false;
+      end;
+    end;
+  end;
+  return done | ((ready_code >> DIES) & 1) = 0;
+end;
+
 -- One core clock cycle. Bit k of ready_code gives die k's queue room for a
 -- header or delta, and bit DIES lets the draw flit go. Both cover the draw
 -- stream and every queue's back-pressure.
 ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
   rule "cycle"
-    true
+    ready_used(s, ready_code)
   ==>
   var
     n: tracker_t;
@@ -365,9 +439,12 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
     request: die_flags_t;
     grant: die_flags_t;
     granted: boolean;
+    winner: die_t;
     merge_write: boolean;
     merge_read: boolean;
     launch: boolean;
+    early: boolean;
+    fence_search: boolean;
     accesses: 0..DIES + 2;
     changed: boolean;
     k: die_t;
@@ -379,8 +456,11 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
     room := decode_mask(ready_code & ((1 << DIES) - 1));
     draw_ready := ((ready_code >> DIES) & 1) = 1;
 
-    -- launch, behind the chunk that waits for the assembler
-    launch := s.merged > s.launched & s.launched = s.taken & !s.merge_valid & s.own_offered;
+    -- Launch, behind the chunk that waits for the assembler and never in a
+    -- merge write cycle. An early launch needs the chunk's flit in the stage,
+    -- with every earlier flit merged.
+    early := EARLY_LAUNCH & s.merged = s.launched & s.st_offered & s.st_next = s.launched;
+    launch := (s.merged > s.launched | early) & s.launched = s.taken & !s.merge_valid & s.own_offered;
     if launch then
       for j: die_t do
         if s.own_mask[j] & !engine_free(s.engine[j]) then
@@ -388,6 +468,7 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
         end;
       end;
     end;
+    early := early & launch;
 
     -- assembler phases, from registered state
     queues_done := true;
@@ -401,7 +482,10 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
       end;
     end;
     finish := s.assembler.busy & queues_done & draw_ready;
-    handoff := (s.launched > s.taken | launch) & (!s.assembler.busy | finish);
+
+    -- The hand-off waits for the counts, fixed in the cycle after the
+    -- chunk's merge write.
+    handoff := (s.launched > s.taken | launch) & s.merged > s.taken & (!s.assembler.busy | finish);
     if HANDOFF_AFTER_WALKS & handoff then
       for j: die_t do
         if s.engine[j].walking | launch & s.own_mask[j] & s.dirty_count[j] > 0 then
@@ -410,11 +494,13 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
       end;
     end;
 
-    -- master port: merge write, then merge read, then walk reads by round robin
+    -- master port: merge write, then merge read, then walk reads by round
+    -- robin; a shared read serves every engine that asks for the same row
     merge_write := s.merge_valid;
     merge_read := !merge_write & !launch & s.st_offered & merge_allowed(s, s.st_row);
     for j: die_t do
-      request[j] := s.engine[j].walking & !s.engine[j].compare_valid
+      request[j] := s.engine[j].walking & !s.engine[j].compare_valid & s.engine[j].next_row < ROWS
+                    & !(fenced(s, j) & s.engine[j].next_row >= s.fence_row)
                     & (s.engine[j].held < DELTA_DEPTH | take[j]);
       grant[j] := false;
     end;
@@ -425,7 +511,15 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
         if !granted & request[k] then
           grant[k] := true;
           granted := true;
+          winner := k;
           n.last_grant := k;
+        end;
+      end;
+    end;
+    if SHARED_READ & granted then
+      for j: die_t do
+        if request[j] & s.engine[j].next_row = s.engine[winner].next_row then
+          grant[j] := true;
         end;
       end;
     end;
@@ -434,8 +528,8 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
     accesses := 0;
     if merge_write then accesses := accesses + 1; end;
     if merge_read then accesses := accesses + 1; end;
+    if granted then accesses := accesses + 1; end;
     for j: die_t do
-      if grant[j] then accesses := accesses + 1; end;
       assert !(grant[j] & s.engine[j].compare_valid) "shadow read and write in one cycle";
     end;
     assert accesses <= 1 "two master accesses in one cycle";
@@ -481,7 +575,9 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
       undefine n.assembler.deltas_left;
     end;
 
-    -- merge write, setting the row's flag for every die when it changes
+    -- Merge write, setting the row's flag for every die when it changes.
+    -- Under a fence, the count of each destination gains the flag set from
+    -- clear.
     if merge_write then
       assert s.master[s.merge_row] = s.merge_old "master row changed under a merge";
       n.master[s.merge_row] := s.merge_new;
@@ -493,6 +589,9 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
           if !s.dirty[j][s.merge_row] then
             n.dirty[j][s.merge_row] := true;
             n.dirty_count[j] := n.dirty_count[j] + 1;
+            if s.fence = FENCE_CLOSED & s.own_mask[j] & !COUNT_WITHOUT_MERGE_FLAG then
+              n.launched_count[j] := s.launched_count[j] + 1;
+            end;
           end;
         end;
       end;
@@ -501,6 +600,10 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
       undefine n.merge_old;
       undefine n.merge_new;
       n.merged := s.merged + 1;
+      if s.fence = FENCE_CLOSED then
+        assert s.merge_row = s.fence_row "merge write other than the fence row under a fence";
+        n.fence := FENCE_WRITTEN;
+      end;
     end;
 
     -- merge read
@@ -510,14 +613,17 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
       n.merge_old := s.master[s.st_row];
       n.merge_new := s.st_word;
       n.api[s.st_row] := s.st_word;
-      n.api_after[s.st_next] := n.api;
+      if s.launched <= s.st_next | !isundefined(s.draws_left[s.st_next]) then
+        n.api_after[s.st_next] := n.api;
+      end;
       n.st_next := s.st_next + 1;
       n.st_offered := false;
       undefine n.st_row;
       undefine n.st_word;
     end;
 
-    -- launch, with the counts and flags of this cycle
+    -- launch, with the counts and flags of this cycle; an early launch
+    -- starts a walk on every destination, since its merge may flag a row
     if launch then
       c := s.launched;
       n.draws_left[c] := 0;
@@ -533,7 +639,7 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
       for j: die_t do
         if s.own_mask[j] then
           found := first_dirty(s.dirty[j], 0);
-          if found < ROWS then
+          if found < ROWS | early then
             n.engine[j].walking := true;
             n.engine[j].next_row := found;
             n.engine[j].walk_chunk := c;
@@ -544,6 +650,10 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
         end;
       end;
       n.launched := c + 1;
+      if early then
+        n.fence := FENCE_CLOSED;
+        n.fence_row := s.st_row;
+      end;
     end;
 
     -- hand-off, with the counts kept from the launch
@@ -560,9 +670,35 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
       undefine n.own_mask;
     end;
 
+    -- The search of a walk waiting at the fence is given the fence row in W,
+    -- runs on the flags of W + 1 and offers its row in W + 2. A fence opened
+    -- a cycle early takes the search that ran in W, before the write.
+    if FENCE_ONE_CYCLE_EARLY then
+      fence_search := s.fence = FENCE_CLOSED & merge_write;
+    else
+      fence_search := s.fence = FENCE_WRITTEN;
+    end;
+    if fence_search then
+      for j: die_t do
+        assert !(fenced(s, j) & s.engine[j].compare_valid) "compare under a fence in its opening";
+        if waits_at_fence(s, j) | RESEARCH_EVERY_FENCED_WALK & fenced(s, j) then
+          found := first_dirty(s.dirty[j], s.fence_row);
+          if grant[j] then
+            n.engine[j].following := found;
+          elsif found < ROWS then
+            n.engine[j].next_row := found;
+          else
+            clear_walk(n.engine[j]);
+          end;
+        end;
+      end;
+      n.fence := NO_FENCE;
+      undefine n.fence_row;
+    end;
+
     for j: die_t do
       -- compare stage: write the shadow, clear the flag, put the delta into
-      -- the buffer and take the next row
+      -- the buffer and take the next row; a fenced walk never ends
       n.engine[j].compare_seen := s.engine[j].compare_valid;
       if s.engine[j].compare_valid then
         place := n.engine[j].held;
@@ -581,7 +717,7 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
         undefine n.engine[j].compare_row;
         undefine n.engine[j].compare_master;
         undefine n.engine[j].compare_shadow;
-        if s.engine[j].following < ROWS then
+        if s.engine[j].following < ROWS | fenced(s, j) then
           n.engine[j].next_row := s.engine[j].following;
           undefine n.engine[j].following;
         else
@@ -595,7 +731,9 @@ ruleset ready_code: 0..(1 << (DIES + 1)) - 1 do
         n.engine[j].compare_row := s.engine[j].next_row;
         n.engine[j].compare_master := s.master[s.engine[j].next_row];
         n.engine[j].compare_shadow := s.shadow[j][s.engine[j].next_row];
-        n.engine[j].following := first_dirty(s.dirty[j], s.engine[j].next_row + 1);
+        if !(RESEARCH_EVERY_FENCED_WALK & fence_search & fenced(s, j)) then
+          n.engine[j].following := first_dirty(s.dirty[j], s.engine[j].next_row + 1);
+        end;
       end;
     end;
 
@@ -624,10 +762,59 @@ invariant "shadow tracks the die"
 invariant "at most one launched chunk waits for the assembler"
   s.taken <= s.launched & s.launched <= s.taken + 1;
 
+invariant "fenced chunk handed over before its counts are fixed"
+  s.fence = NO_FENCE | s.launched = s.taken + 1;
+
+-- A header's count above what the walk still sends leaves the assembler
+-- waiting; the draw checks the other way.
+invariant "header announces more deltas than the walk sends"
+  s.assembler.busy ->
+  forall k: die_t do
+    (s.assembler.mask[k] & s.assembler.deltas_left[k] > 0) ->
+    (s.engine[k].walking & s.engine[k].walk_chunk = s.assembler.chunk
+     | exists i: slot_t do i < s.engine[k].held & s.engine[k].slot[i].chunk = s.assembler.chunk end)
+  end;
+
 -- The case of a long walk that outlasts the next chunk: chunk 0 still walks
 -- die DIES - 1, chunk 1 has merged behind it and waits for that engine, and
 -- chunk 2 offers a row behind the walk.
 cover "next chunk waits for a busy engine while a later merge is offered"
   s.taken = 1 & s.launched = 1 & s.merged = 2 & s.own_offered
   & s.own_mask[DIES - 1] & s.engine[DIES - 1].walking
-  & s.st_offered & s.st_next = 2 & s.st_row < position(s.engine[DIES - 1]);
+  & s.st_offered & s.st_next = 2 & s.st_row < position(s, DIES - 1);
+
+-- The covers below hold in every state of a run without the early launch or
+-- the shared read, since rumur counts a cover never reached as an error.
+
+-- early launch whose merge waits behind an earlier chunk's walk
+cover "early launch while an earlier walk holds its merge back"
+  !EARLY_LAUNCH
+  | s.fence = FENCE_CLOSED & s.st_offered & s.st_next + 1 = s.launched
+  & exists k: die_t do
+      s.engine[k].walking & s.engine[k].walk_chunk + 1 < s.launched & s.st_row >= position(s, k)
+    end;
+
+-- the case of R7-1
+cover "fenced walk still below the fence when the fence is written"
+  !EARLY_LAUNCH
+  | s.fence = FENCE_WRITTEN
+  & exists k: die_t do fenced(s, k) & s.engine[k].next_row < s.fence_row end;
+
+-- the case of DR-19: the search offers a row above the fence row that the
+-- merge has just flagged
+cover "fenced walk offered a row above a newly flagged fence row"
+  !EARLY_LAUNCH
+  | s.fence = FENCE_WRITTEN
+  & exists k: die_t do
+      waits_at_fence(s, k) & s.dirty[k][s.fence_row]
+      & s.engine[k].next_row > s.fence_row & s.engine[k].next_row < ROWS
+    end;
+
+cover "one read serves two engines"
+  !SHARED_READ
+  | exists k: die_t do
+      exists j: die_t do
+        j != k & s.engine[k].compare_valid & s.engine[j].compare_valid
+        & s.engine[k].compare_row = s.engine[j].compare_row
+      end
+    end;
