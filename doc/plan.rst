@@ -488,7 +488,7 @@ the offsets applied as clock latency.
 Grades
 ------
 
-The same RTL is built in two grades, which keep the top module
+The same RTL is built in three grades, which keep the top module
 ``wimberley_drr``, its ports and pin sides, the clocks, modes and
 constraints, the ten macros, the three bands, the skew schedule, the power
 grid and the scan architecture.
@@ -498,6 +498,7 @@ Grade                       LANES  Design description                     Throug
 ==========================  =====  =====================================  ==================  ====================
 ``wimberley_drr``           2      ``design.json``                        13 cycles a chunk   262.602 x 187.920 um
 ``wimberley_drr_lanes3``    3      ``designs/wimberley_drr_lanes3.json``  9 cycles a chunk    268.758 x 192.240 um
+``wimberley_drr_lanes4``    4      ``designs/wimberley_drr_lanes4.json``  7 cycles a chunk    272.322 x 195.480 um
 ==========================  =====  =====================================  ==================  ====================
 
 make takes the grade as ``GRADE`` and builds it in ``build/GRADE``. Each grade
@@ -652,3 +653,16 @@ expected flits bit for bit, and its own property check confirms over a random
 sweep that every projected corner's supertile is in the mask. The
 self-checking testbench (:doc:`testbench`) is written from this specification
 and :doc:`interface`, and runs in Verilator and in the simulator.
+
+Sign-off memory
+  One sign-off run of a grade takes most of the machine's 47 GB, which has no
+  swap, and a check that is killed fails. The three-lane sign-off of the
+  release 1.1 layout, rebuilt on this machine and run with eight threads,
+  peaked at 23.9 GB (the sum of its processes' resident memory, sampled every
+  two seconds, in the phase where LVS, equivalence and the grid checks run
+  side by side), and took 33 minutes with other work on the machine. Memory
+  grows with the cells, and the four-lane block has about 7% more, so its
+  sign-off is run with the same eight threads and is expected to peak at
+  about 26 GB. ``make signoff`` runs the grades' sign-offs one after another,
+  with no layout beside them, and the record run and the release run are
+  separate runs.
