@@ -16,7 +16,8 @@ module dirty_flags (
   input  logic [3:0]   clear_all,
 
   output logic [255:0] flags [4],
-  output logic [8:0]   counts [4]
+  output logic [8:0]   counts [4],
+  output logic [3:0]   set_new
 );
 
   for (genvar k = 0; k < 4; k++) begin : g_die
@@ -60,6 +61,7 @@ module dirty_flags (
     logic increment;
 
     assign increment = set_valid & set_changed & ~flags[k][set_row];
+    assign set_new[k] = increment;
 
     always_ff @(posedge clk) begin
       if (rst || clear_all[k]) begin

@@ -3,9 +3,13 @@
 // merges its words on the next cycle and writes the row back, flagging the row
 // for every die when a word changes. When a chunk launches, each destination's
 // walk engine sends that die's flagged rows as deltas and updates its shadow,
-// running ahead of the assembler by the depth of its delta buffer.
+// running ahead of the assembler by the depth of its delta buffer. Above two
+// lanes a chunk launches while its last state flit still waits in the stage,
+// its walks stop in front of that flit's row until the merge has written it,
+// and engines asking for one row share its master read.
 module state_tracker
   import wdrr_pkg::tile_box_t;
+  import wdrr_pkg::EARLY_LAUNCH;
 (
   input  logic         clk,
   input  logic         rst,
@@ -84,6 +88,7 @@ module state_tracker
   logic [127:0] shadow_read_data [4];
   logic [3:0]   shadow_invalid;
   logic [127:0] master_read_data;
+  logic [3:0]   flag_new;
 
   // Remote walks stop as soon as the link is down, and their shadows are
   // rewritten in full after it comes back.
@@ -106,6 +111,15 @@ module state_tracker
 
   // chunk whose merges are done, waiting for launch
   logic       pending;
+
+  // merge fence of a chunk launched before its last merge
+  logic       early_launch;
+  logic       fence_launch;
+  logic       fence_pending;
+  logic       fence_writing;
+  logic       fence_closed;
+  logic [3:0] fence_mask;
+  logic [3:0] fence_exempt;
 
   assign st_ready = init_done & ~stage_valid;
   assign stage_load = st_valid & st_ready;
@@ -160,11 +174,12 @@ module state_tracker
 
   // Merge rule. A state write goes ahead only behind every active walk, and
   // only once every earlier chunk has launched (pending holds it back),
-  // because a walk not yet started counts as being at row 0.
+  // because a walk not yet started counts as being at row 0. The walks that
+  // a fence flit holds count as done for that flit alone.
   always_comb begin
     row_behind_walks = 1'b1;
     for (int k = 0; k < 4; k++) begin
-      if ({1'b0, stage_row} >= engine_position[k]) begin
+      if ({1'b0, stage_row} >= {engine_position[k][8] | fence_exempt[k], engine_position[k][7:0]}) begin
         row_behind_walks = 1'b0;
       end
     end
@@ -249,18 +264,57 @@ module state_tracker
   logic [3:0] launched_full;
   logic [8:0] launched_count [4];
   logic [8:0] launch_count [4];
+  logic       launch_ready;
 
   assign launch_mask = own_mask & {{3{link_up}}, 1'b1};
-  assign launch = pending & ~launched & ~merge_valid & own_valid & ((~launch_mask | engine_free) == 4'hf);
+  assign launch = launch_ready & ~launched & ~merge_valid & own_valid & ((~launch_mask | engine_free) == 4'hf);
   assign engine_start = launch_mask & {4{launch}};
-  assign ch_valid = launched | launch;
+  assign ch_valid = (launched & ~fence_closed) | (launch & ~fence_launch);
   assign handoff = ch_valid & ch_ready;
   assign own_ready = handoff;
+
+  // A chunk whose last state flit sits in the stage launches early, except
+  // with a shadow to walk in full, whose count a fence merge cannot amend.
+  // Its flit then fences its walks until the merge has written the row, and
+  // the chunk is offered only once the write has fixed its counts.
+  if (EARLY_LAUNCH) begin : g_early
+    assign launch_ready = pending | (stage_valid & stage_last & ~(|(shadow_invalid & launch_mask)));
+    assign early_launch = launch & ~pending;
+    assign fence_launch = early_launch & stage_has_flit;
+    assign fence_exempt = fence_mask & {4{fence_pending}};
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fence_pending <= 1'b0;
+        fence_writing <= 1'b0;
+        fence_closed <= 1'b0;
+      end else begin
+        fence_pending <= (fence_pending | fence_launch) & ~stage_take;
+        fence_writing <= merge_read & (fence_pending | fence_launch);
+        fence_closed <= (fence_closed | fence_launch) & ~fence_writing;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fence_launch) begin
+        fence_mask <= launch_mask;
+      end
+    end
+  end else begin : g_late
+    assign launch_ready = pending;
+    assign early_launch = 1'b0;
+    assign fence_launch = 1'b0;
+    assign fence_exempt = '0;
+    assign fence_pending = 1'b0;
+    assign fence_writing = 1'b0;
+    assign fence_closed = 1'b0;
+    assign fence_mask = '0;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
-    end else if (stage_take && stage_last) begin
+    end else if (stage_take && stage_last && !early_launch && !fence_pending) begin
       pending <= 1'b1;
     end else if (launch) begin
       pending <= 1'b0;
@@ -290,7 +344,17 @@ module state_tracker
   always_ff @(posedge clk) begin
     if (launch) begin
       launched_full <= shadow_invalid & launch_mask;
-      launched_count <= launch_count;
+    end
+  end
+
+  // A fence merge adds the rows it flags from clear.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (launch) begin
+        launched_count[k] <= launch_count[k];
+      end else if (fence_writing && fence_mask[k] && flag_new[k]) begin
+        launched_count[k] <= launched_count[k] + 9'd1;
+      end
     end
   end
 
@@ -346,7 +410,8 @@ module state_tracker
     .clear_row   (clear_row),
     .clear_all   (full_start),
     .flags       (flags),
-    .counts      (counts)
+    .counts      (counts),
+    .set_new     (flag_new)
   );
 
   // merge write of the previous cycle that set a flag, for walks launching now
@@ -382,6 +447,9 @@ module state_tracker
       .start_full        (shadow_invalid[k]),
       .recent_set        (recent_set),
       .recent_row        (recent_row),
+      .start_fence       (fence_launch),
+      .fence             (fence_closed & fence_mask[k]),
+      .fence_row         (stage_row),
       .free              (engine_free[k]),
       .position          (engine_position[k]),
       .request           (engine_request[k]),

@@ -3,9 +3,12 @@
 // clears the row's flag, loads a delta with the words that differ and takes
 // the next dirty row from the search. A step starts only while the delta
 // buffer has a place for it, so a delta is never lost once the shadow holds
-// it. An invalid shadow is walked over every row with every word.
+// it. An invalid shadow is walked over every row with every word. Above two
+// lanes a walk launched ahead of its chunk's last merge parks in front of
+// that merge's row (the fence) until the search has seen the merge's write.
 module walk_engine
   import wdrr_pkg::DELTA_DEPTH;
+  import wdrr_pkg::EARLY_LAUNCH;
 (
   input  logic         clk,
   input  logic         rst,
@@ -17,6 +20,9 @@ module walk_engine
   input  logic         start_full,
   input  logic         recent_set,
   input  logic [7:0]   recent_row,
+  input  logic         start_fence,
+  input  logic         fence,
+  input  logic [7:0]   fence_row,
   output logic         free,
   output logic [8:0]   position,
 
@@ -69,6 +75,14 @@ module walk_engine
   logic [7:0] first_row;
   logic [3:0] word_differs;
 
+  // fence
+  logic       parked;
+  logic       start_park;
+  logic       compare_park;
+  logic       resume;
+  logic       resume_found;
+  logic [7:0] resume_row;
+
   // A read needs a place in the buffer by its compare cycle, so the last
   // place counts only while its flit leaves. An aborting engine may still win
   // a read, which its abort then drops.
@@ -85,11 +99,11 @@ module walk_engine
     if (rst || abort) begin
       compare_seen <= 1'b0;
     end else begin
-      compare_seen <= compare_valid;
+      compare_seen <= compare_valid | resume;
     end
   end
 
-  assign free = ~walking & ~compare_valid & ~compare_seen;
+  assign free = ~walking & ~parked & ~compare_valid & ~compare_seen;
 
   // The search started in the read cycle gives the next row in the compare
   // cycle. Nothing above next_row can be set while the walk runs, so the
@@ -102,7 +116,7 @@ module walk_engine
     .flags      (flags),
     .after_next (search_after),
     .at_next    (search_at),
-    .from_zero  (~walking),
+    .from_zero  (~walking & ~parked),
     .found      (search_found),
     .row        (search_row)
   );
@@ -133,7 +147,10 @@ module walk_engine
   // The rows in between are clean, so the search from there finds the same
   // rows, and the launch path avoids the comparison with recent_row.
   always_comb begin
-    if (!walking) begin
+    if (parked) begin
+      search_after = resume ? resume_row : fence_row;
+      search_at = ~resume;
+    end else if (!walking) begin
       search_after = search_found ? search_row : recent_row;
       search_at = recent_set & search_found & (recent_row < search_row);
     end else begin
@@ -147,15 +164,19 @@ module walk_engine
     if (rst || abort) begin
       walking_next = 1'b0;
     end else if (start) begin
-      walking_next = start_full | first_found;
+      walking_next = start_full | (first_found & ~start_park);
     end else if (compare_valid) begin
-      walking_next = following_found;
+      walking_next = following_found & ~compare_park;
+    end else if (resume) begin
+      walking_next = resume_found;
     end else begin
       walking_next = walking;
     end
 
     if (rst) begin
       next_row_next = '0;
+    end else if (resume) begin
+      next_row_next = resume_row;
     end else if (!walking) begin
       next_row_next = start_full ? 8'd0 : first_row;
     end else if (compare_valid) begin
@@ -187,6 +208,8 @@ module walk_engine
     end else if (start) begin
       if (start_full) begin
         position <= '0;
+      end else if (start_park) begin
+        position <= {1'b0, fence_row};
       end else if (first_found) begin
         position <= {1'b0, first_row};
       end else begin
@@ -195,8 +218,64 @@ module walk_engine
     end else if (read_fire) begin
       position <= {1'b0, next_row} + 9'd1;
     end else if (compare_valid) begin
-      position <= following_found ? {1'b0, following_row} : 9'd256;
+      if (compare_park) begin
+        position <= {1'b0, fence_row};
+      end else begin
+        position <= following_found ? {1'b0, following_row} : 9'd256;
+      end
+    end else if (resume) begin
+      position <= resume_found ? {1'b0, resume_row} : 9'd256;
     end
+  end
+
+  // Merge fence. A fenced walk never reads the fence row or above. It parks
+  // when its next row is there or it has none, and its search then runs from
+  // the fence row. It resumes in the cycle after the fence merge's write,
+  // once that search has run two cycles: the search gives the flags before
+  // the write and recent_set the write's own flag, so the row it reads in
+  // the next cycle counts the write. A walk that parks later resumes a cycle
+  // later on the search alone. Resuming any earlier misses the fence row.
+  if (EARLY_LAUNCH) begin : g_fence
+    logic parked_once;
+    logic parked_twice;
+
+    assign start_park = start_fence & (~first_found | (first_row >= fence_row));
+    assign compare_park = fence & (~following_found | (following_row >= fence_row));
+    assign resume = parked & parked_twice & ~fence;
+
+    // The fence row is the lowest row the search can give, and recent_set is
+    // only ever the fence merge's in a resume cycle.
+    assign resume_found = search_found | recent_set;
+    assign resume_row = recent_set ? recent_row : search_row;
+
+    always_ff @(posedge clk) begin
+      if (rst || abort) begin
+        parked <= 1'b0;
+      end else if (start) begin
+        parked <= start_park;
+      end else if (compare_valid) begin
+        parked <= compare_park;
+      end else if (resume) begin
+        parked <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || abort) begin
+        parked_once <= 1'b0;
+        parked_twice <= 1'b0;
+      end else begin
+        parked_once <= parked;
+        parked_twice <= parked_once;
+      end
+    end
+  end else begin : g_no_fence
+    assign start_park = 1'b0;
+    assign compare_park = 1'b0;
+    assign resume = 1'b0;
+    assign resume_found = 1'b0;
+    assign resume_row = '0;
+    assign parked = 1'b0;
   end
 
   // compare stage

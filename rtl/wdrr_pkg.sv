@@ -12,6 +12,10 @@ package wdrr_pkg;
   // Two lanes give a chunk per 12 cycles with one, so only the faster grades
   // pay for the second.
   localparam int DELTA_DEPTH = (LANES > 2) ? 2 : 1;
+
+  // Above two lanes a chunk launches while its last state flit still waits
+  // to merge, and engines asking for one row share its master read.
+  localparam bit EARLY_LAUNCH = (LANES > 2);
   localparam int SCAN_CHAINS = 32;
 
   // command packet types

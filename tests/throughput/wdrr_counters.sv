@@ -6,7 +6,7 @@ bind wdrr_tb wdrr_counters u_counters ();
 
 module wdrr_counters;
 
-  localparam int N = 40;
+  localparam int N = 45;
 
   string names [N];
   longint counts [N];
@@ -59,6 +59,11 @@ module wdrr_counters;
     names[37] = "draw flit offered, not taken";
     names[38] = "walks launched";
     names[39] = "delta flits written";
+    names[40] = "launch: early, before the last merge";
+    names[41] = "launch: waits for the chunk ahead's fence merge";
+    names[42] = "fence: walks parked (sum over four)";
+    names[43] = "fence: flit held by the merge rule";
+    names[44] = "master: further engines served by a shared read";
     for (int i = 0; i < N; i++) begin
       counts[i] = 0;
     end
@@ -100,13 +105,21 @@ module wdrr_counters;
       else if (wdrr_tb.dut.u_tracker.pending) counts[5]++;
       else if (!wdrr_tb.dut.u_tracker.row_behind_walks) counts[6]++;
     end else if (wdrr_tb.dut.u_tracker.pending) counts[5]++;
-    if (wdrr_tb.dut.u_tracker.own_valid && !wdrr_tb.dut.u_tracker.pending) counts[8]++;
-    if (wdrr_tb.dut.u_tracker.pending && !wdrr_tb.dut.u_tracker.own_valid) counts[9]++;
-    if (wdrr_tb.dut.u_tracker.pending && wdrr_tb.dut.u_tracker.own_valid) begin
+    // launch_ready is pending at two lanes
+    if (wdrr_tb.dut.u_tracker.own_valid && !wdrr_tb.dut.u_tracker.launch_ready) counts[8]++;
+    if (wdrr_tb.dut.u_tracker.launch_ready && !wdrr_tb.dut.u_tracker.own_valid) counts[9]++;
+    if (wdrr_tb.dut.u_tracker.launch_ready && wdrr_tb.dut.u_tracker.own_valid) begin
       if (wdrr_tb.dut.u_tracker.merge_valid) counts[11]++;
+      else if (wdrr_tb.dut.u_tracker.launched && wdrr_tb.dut.u_tracker.fence_closed) counts[41]++;
       else if (!wdrr_tb.dut.u_tracker.ch_valid) counts[10]++;
       else if (!wdrr_tb.dut.u_tracker.ch_ready) counts[12]++;
     end
+    counts[40] += wdrr_tb.dut.u_tracker.early_launch;
+    counts[42] += wdrr_tb.dut.u_tracker.g_walk[0].u_walk.parked + wdrr_tb.dut.u_tracker.g_walk[1].u_walk.parked
+                + wdrr_tb.dut.u_tracker.g_walk[2].u_walk.parked + wdrr_tb.dut.u_tracker.g_walk[3].u_walk.parked;
+    counts[43] += wdrr_tb.dut.u_tracker.stage_valid & wdrr_tb.dut.u_tracker.fence_pending
+                & !wdrr_tb.dut.u_tracker.merge_valid & !wdrr_tb.dut.u_tracker.row_behind_walks;
+    counts[44] += $countones(wdrr_tb.dut.u_tracker.engine_grant) - wdrr_tb.dut.u_tracker.walk_read;
     busy = wdrr_tb.dut.u_assembler.busy;
     if (!busy) counts[13]++;
     else if (|(wdrr_tb.dut.u_assembler.header_pending & wdrr_tb.dut.u_assembler.live)) counts[14]++;
