@@ -159,9 +159,26 @@ module state_tracker
   // goes before walk reads.
   assign walk_read = init_done & ~merge_valid & ~merge_read & (|engine_request);
 
-  always_comb begin
-    engine_grant = '0;
-    engine_grant[grant_candidate] = walk_read;
+  // A shared read serves every engine that asks for the granted row, each
+  // comparing with its own shadow.
+  if (EARLY_LAUNCH) begin : g_shared_read
+    logic [3:0] same_row [4];
+    logic [3:0] sharing;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          same_row[k][j] = engine_row[k] == engine_row[j];
+        end
+        sharing[k] = same_row[k][grant_candidate];
+      end
+      engine_grant = engine_request & sharing & {4{walk_read}};
+    end
+  end else begin : g_single_read
+    always_comb begin
+      engine_grant = '0;
+      engine_grant[grant_candidate] = walk_read;
+    end
   end
 
   always_ff @(posedge clk) begin
