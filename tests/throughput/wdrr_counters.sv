@@ -6,7 +6,7 @@ bind wdrr_tb wdrr_counters u_counters ();
 
 module wdrr_counters;
 
-  localparam int N = 45;
+  localparam int N = 50;
 
   string names [N];
   longint counts [N];
@@ -64,6 +64,11 @@ module wdrr_counters;
     names[42] = "fence: walks parked (sum over four)";
     names[43] = "fence: flit held by the merge rule";
     names[44] = "master: further engines served by a shared read";
+    names[45] = "delta wait: its engine parked at a fence";
+    names[46] = "delta wait: its engine asks, port given elsewhere";
+    names[47] = "delta wait: its engine reads or compares";
+    names[48] = "delta wait: its engine idle or out of buffer room";
+    names[49] = "walks held by a full delta buffer (sum over four)";
     for (int i = 0; i < N; i++) begin
       counts[i] = 0;
     end
@@ -126,7 +131,10 @@ module wdrr_counters;
     else if (!wdrr_tb.dut.u_assembler.draw_phase) begin
       if (|wdrr_tb.dut.u_assembler.delta_write) counts[16]++;
       else if (|(wdrr_tb.dut.u_assembler.delta_phase & ~wdrr_tb.dut.u_assembler.room)) counts[17]++;
-      else counts[15]++;
+      else begin
+        counts[15]++;
+        classify_delta_wait();
+      end
     end else begin
       if (wdrr_tb.dut.u_assembler.draw_take) counts[19]++;
       else if (!wdrr_tb.dut.u_assembler.dr_valid) counts[18]++;
@@ -139,6 +147,8 @@ module wdrr_counters;
     for (int k = 0; k < 4; k++) begin
       counts[25 + k] += wdrr_tb.dut.u_tracker.shadow_enable[k];
       counts[29] += !wdrr_tb.dut.u_tracker.engine_free[k];
+      counts[49] += wdrr_tb.dut.u_tracker.shadow_enable[k] === 1'b0 && !wdrr_tb.dut.u_tracker.engine_request[k]
+                  && walk_reading(k);
       counts[30] += wdrr_tb.dut.u_tracker.engine_request[k] & !wdrr_tb.dut.u_tracker.engine_grant[k];
       counts[31] += wdrr_tb.dut.u_assembler.q_write[k];
       counts[38] += wdrr_tb.dut.u_tracker.engine_start[k];
@@ -150,6 +160,38 @@ module wdrr_counters;
     counts[35] += wdrr_tb.dut.u_tracker.own_valid & !wdrr_tb.dut.u_tracker.own_ready;
     counts[36] += wdrr_tb.dut.u_tracker.st_valid & !wdrr_tb.dut.u_tracker.st_ready;
     counts[37] += wdrr_tb.dut.u_assembler.dr_valid & !wdrr_tb.dut.u_assembler.dr_ready;
+  endtask
+
+  // engine walking, out of its compare cycle
+  function automatic bit walk_reading(int k);
+    case (k)
+      0: return wdrr_tb.dut.u_tracker.g_walk[0].u_walk.walking;
+      1: return wdrr_tb.dut.u_tracker.g_walk[1].u_walk.walking;
+      2: return wdrr_tb.dut.u_tracker.g_walk[2].u_walk.walking;
+      default: return wdrr_tb.dut.u_tracker.g_walk[3].u_walk.walking;
+    endcase
+  endfunction
+
+  // state of the engine behind the lowest queue that waits for a delta
+  task automatic classify_delta_wait();
+    logic [3:0] waiting;
+    waiting = wdrr_tb.dut.u_assembler.delta_phase & ~wdrr_tb.dut.u_assembler.dl_valid;
+    for (int k = 0; k < 4; k++) begin
+      if (waiting[k]) begin
+        logic parked;
+        case (k)
+          0: parked = wdrr_tb.dut.u_tracker.g_walk[0].u_walk.parked;
+          1: parked = wdrr_tb.dut.u_tracker.g_walk[1].u_walk.parked;
+          2: parked = wdrr_tb.dut.u_tracker.g_walk[2].u_walk.parked;
+          default: parked = wdrr_tb.dut.u_tracker.g_walk[3].u_walk.parked;
+        endcase
+        if (parked) counts[45]++;
+        else if (wdrr_tb.dut.u_tracker.engine_request[k] && !wdrr_tb.dut.u_tracker.engine_grant[k]) counts[46]++;
+        else if (wdrr_tb.dut.u_tracker.engine_grant[k] || wdrr_tb.dut.u_tracker.shadow_write[k]) counts[47]++;
+        else counts[48]++;
+        return;
+      end
+    end
   endtask
 
   final begin
