@@ -269,10 +269,11 @@ module state_tracker
   );
 
   // launch
-  // The walks start once the chunk's merges are done and its engines are
-  // free. The chunk then waits in launched until the assembler takes it,
-  // with the mask, full bits and delta counts of its launch, while its walks
-  // run ahead into their delta buffers.
+  // The walks start once the chunk's merges are done, or above two lanes
+  // once its last flit is in the stage, and its engines are free. The chunk
+  // then waits in launched until the assembler takes it, with the mask, full
+  // bits and delta counts of its launch, while its walks run ahead into their
+  // delta buffers.
   logic [3:0] launch_mask;
   logic       launch;
   logic       handoff;
@@ -431,7 +432,8 @@ module state_tracker
     .set_new     (flag_new)
   );
 
-  // merge write of the previous cycle that set a flag, for walks launching now
+  // merge write of the previous cycle that set a flag, for walks launching or
+  // leaving the fence now
   logic       recent_set;
   logic [7:0] recent_row;
 
@@ -464,6 +466,8 @@ module state_tracker
       .start_full        (shadow_invalid[k]),
       .recent_set        (recent_set),
       .recent_row        (recent_row),
+      // The stage holds the fence flit through its write, and no walk
+      // parks after that, so the stage's row serves as the fence row.
       .start_fence       (fence_launch),
       .fence             (fence_closed & fence_mask[k]),
       .fence_row         (stage_row),

@@ -16,6 +16,7 @@ package wdrr_pkg;
   // Above two lanes a chunk launches while its last state flit still waits
   // to merge, and engines asking for one row share its master read.
   localparam bit EARLY_LAUNCH = (LANES > 2);
+
   localparam int SCAN_CHAINS = 32;
 
   // command packet types
