@@ -337,21 +337,32 @@ Throughput
   before. The launch and hand-off above and the delta buffer cut that loop
   without touching the merge rule or the master port order.
 
-  =======  ====================  =================
-  LANES    before (cycles)       now (cycles)
-  =======  ====================  =================
-  2        12.00                 12.00
-  3        10.65                 8.84
-  4        10.69                 8.80
-  =======  ====================  =================
+  Above two lanes the early launch and the shared walk read then let a
+  chunk's walks start before its merge and save master reads where walks meet
+  on a row. The workload at seed 1 (:doc:`/runs/015_early_launch`) gives:
 
-  The units outside the lanes now give about 8.8 cycles, so they still set
-  the pace at three lanes (the lanes give 8) and miss the 8-cycle budget.
-  Three lanes meet their goal of 9 cycles with 0.16 to spare. What remains is
-  the merge loop itself: a merge waits for the earlier walks to pass its row,
-  and the walks of the next chunk wait for that merge. A deeper buffer gives
-  little (8.6 cycles with four places), so the budget stays open. Note that
-  these figures hold for the workload's one state row per chunk. The master
+  =====  ===============  ===================  ============  ===============
+  LANES  before (cycles)  launch and hand-off  early launch  and shared read
+  =====  ===============  ===================  ============  ===============
+  2      12.00            12.00                12.00         12.00
+  3      10.65            8.84                 8.67          8.40
+  4      10.69            8.80                 8.66          8.23
+  =====  ===============  ===================  ============  ===============
+
+  Two lanes are unchanged, since both steps are left out there. Three lanes
+  meet their goal of 9 cycles with 0.6 to spare, and the rising-row stream
+  of DR-14 gives 8.04 cycles at three lanes (10.96 before). The units
+  outside the lanes still miss the 8-cycle budget at three lanes, and four
+  lanes miss the aim of 7 cycles by 1.2. The master is now idle about 3.4 cycles a chunk, so
+  it no longer sets the pace. The assembler does: it spends about 1.2 cycles
+  a chunk on headers, 3.2 writing deltas and 1 on the draw flit, and waits
+  2.6 cycles for deltas. In those waits the walk behind the waiting queue is
+  reading or comparing (2.0 cycles) or asks while the port serves another
+  (0.6), so it started too late to keep ahead at one row every two cycles.
+  It started late because the next chunk's launch waits about 3.2 cycles a
+  chunk for engines still on the chunk before and 2.1 for the assembler to
+  take that chunk. A buffer of four places gives 7.89 cycles at four lanes.
+  These figures hold for the workload's one state row per chunk. The master
   costs about 6 cycles for every row that a chunk writes, so a stream of two
   rows a chunk is bound by the master at about 12 cycles at any lane
   count.

@@ -258,3 +258,15 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`013_release`
+   * - early-launch
+     - daae9fb and be04cdd, LANES 2, 3 and 4
+     - RTL simulation of the workload with counters; synthesis of both
+       grades; sign-off lock, design and bench of both grades (PASS each)
+     - 58,683 / 66,895 (synthesis)
+     - 23,692 / 24,827 (synthesis)
+     - 12.00 / 8.40 / 8.23 cycles a chunk
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`015_early_launch`
