@@ -101,8 +101,9 @@ reading or comparing 2.0 cycles a chunk and asking while the port serves
 another 0.6, and never parked: it runs at one row every two cycles, but it
 started too late to be ahead. The next chunk waits 3.2 cycles a chunk for
 engines still on the chunk before and 2.1 for the assembler to take that
-chunk, and the early launch happens for only a third of the chunks, since
-by the time a chunk's engines are free its merge has mostly written. Four
+chunk, and only a third of the chunks launch early. We take it that by
+the time a chunk's engines are free its merge has mostly written, which no
+counter here shows directly. Four
 buffer places (7.89) show that a walk further ahead helps, but they cost
 about 1,100 flops and still miss 7. The next step would be a launch that
 does not wait for a whole walk of the chunk before on the same engine, or a
