@@ -301,7 +301,7 @@ check-views-faults:
 include tools/checks.mk
 
 .PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults bench-inside bench-faults \
-  bench-extra bench-extra-faults
+  bench-extra bench-extra-faults bench-early bench-early-faults
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef
@@ -368,6 +368,17 @@ bench-extra:
 bench-extra-faults:
 	tests/extra/run.sh $(DESIGN) $(BENCH_DIR)/extra faults
 
+# checks of the early launch and merge fence beside the bench (tests/early),
+# and the same on bad inputs. DESIGN may name another design description,
+# such as the four-lane one, which gets a work folder of its own.
+EARLY_DIR = $(BENCH_DIR)/early/$(basename $(notdir $(DESIGN)))
+
+bench-early:
+	tests/early/run.sh $(DESIGN) $(EARLY_DIR)
+
+bench-early-faults:
+	tests/early/run.sh $(DESIGN) $(EARLY_DIR) faults
+
 # sign-off
 signoff-quick:
 	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/quick
@@ -388,7 +399,7 @@ FINAL_DEF := $(RESULTS)/6_final.def
 check-clock: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
 
-PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside bench-extra \
+PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside bench-extra bench-early \
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
 
 # layout picture for the README, drawn from the routed DEF

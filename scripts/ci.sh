@@ -142,18 +142,24 @@ done
 for grade in "${grades[@]}"; do
   start "$grade.four-state" 1 $(grade_make "$grade") xcheck
   start "$grade.bench-extra" 2 $(grade_make "$grade") bench-extra
+  start "$grade.bench-early" 2 $(grade_make "$grade") bench-early
 done
+
+# The four-lane design description has no grade of its own yet, but the
+# early launch is built there too, so its checks run on it.
+start lanes4.bench-early 2 make --no-print-directory DESIGN=designs/wimberley_drr_lanes4.json bench-early
 wait
 
 # report, in the order of the design's checks
 steps=(tools lock model-cover)
 for grade in "${grades[@]}"; do
-  for name in functional-sign-off bench-probes bench-faults four-state bench-extra synthesis placement \
+  for name in functional-sign-off bench-probes bench-faults four-state bench-extra bench-early synthesis placement \
       placed-checks vt-share floorplan-checks floorplan-check-faults scan-shift power-sources equivalence \
       early-sign-off crossings; do
     steps+=("$grade.$name")
   done
 done
+steps+=(lanes4.bench-early)
 
 passed=0
 failed=()
