@@ -445,3 +445,21 @@ patch ``tests/bench/old_merge_rule.patch`` no longer applies to the tracker
 remote flit is under way, so flits lost from a remote queue in a reset are
 still judged by the d2d reset runs of the bench alone, without the model's
 flits.
+
+Checks of the early launch
+--------------------------
+
+The early launch and its merge fence (:doc:`plan`, State tracker) have seven
+checks of their own in ``tests/early/run.sh``, on cases written by
+``model/make_early_cases.py``, with ``make bench-early`` for a design
+description: the fence row changed after the launch, a chunk without state
+flits behind a waiting merge, two state flits on one row, dirty rows ahead
+of the fence, a later merge behind an early walk, a link drop while a fenced
+remote walk waits (a bench of its own, ``tests/early/wdrr_early_link_tb.sv``)
+and a stream of chunks for one die, whose chunk_cycles is reported. Each
+passes on the model's flits at every lane count. A probe on the state macros
+and the ports shows whether the scenario occurred, which is required at 3
+and 4 lanes. ``tests/early/README.rst`` lists the cases, the planted faults
+and the results. On the RTL without the early launch, every run gives the
+model's flits at 2, 3 and 4 lanes, and the scenario checks fail at 3 and 4
+lanes.
