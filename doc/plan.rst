@@ -308,7 +308,22 @@ Delta count at an early launch
   that sets the pace. Each engine's position moves as if it had read the row
   itself.
 
-  The early launch and the shared walk read are built only above two lanes,
+  Second launched chunk. Above two lanes a chunk may launch while the chunk
+  ahead still waits for the assembler, once that chunk's counts are fixed
+  (from the cycle after its merge's write, or at once when it launched
+  without a fence). The two launched chunks keep their masks, full bits and
+  counts in launch order, and the assembler takes them in that order. The
+  second launch still waits for the engines of its destinations to be free,
+  so each engine walks the chunks in order and each die's deltas queue in
+  chunk order in its buffer. Its counts are taken at its own launch, when no
+  merge of an earlier chunk is pending, so it can be fenced only by its own
+  merge, and the count rule above holds for it unchanged. No third chunk
+  launches while two wait. A link drop removes the remote dies from both
+  launched chunks, and the next chunk for each remote die walks in full as
+  before.
+
+  The early launch, the shared walk read and the second launched chunk are
+  built only above two lanes,
   as the second place of the delta buffer is. At two lanes the lanes leave 12 cycles a chunk and the
   frozen outline has about 130 um2 left.
 

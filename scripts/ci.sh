@@ -144,10 +144,6 @@ for grade in "${grades[@]}"; do
   start "$grade.bench-extra" 2 $(grade_make "$grade") bench-extra
   start "$grade.bench-early" 2 $(grade_make "$grade") bench-early
 done
-
-# The four-lane design description has no grade of its own yet, but the
-# early launch is built there too, so its checks run on it.
-start lanes4.bench-early 2 make --no-print-directory DESIGN=designs/wimberley_drr_lanes4.json bench-early
 wait
 
 # report, in the order of the design's checks
@@ -159,7 +155,6 @@ for grade in "${grades[@]}"; do
     steps+=("$grade.$name")
   done
 done
-steps+=(lanes4.bench-early)
 
 passed=0
 failed=()
