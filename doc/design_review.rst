@@ -10,7 +10,7 @@ read of the plan for the three-lane grade DR-13 to DR-17, a read of the
 new launch and hand-off R5-1 to R5-9, a read of the plan for the four-lane
 grade DR-18 to DR-21, a read of release 1.1 R6-1 to R6-4, and a read of the
 early launch and merge fence, with the requirements and the plan alone,
-R7-1 to R7-13. Each finding
+R7-1 to R7-13, and a read of the second launched chunk R8-1 to R8-8. Each finding
 below has a
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`testbench`.
@@ -572,6 +572,65 @@ Findings
        take one master read. The figures reached are measured and reported.
      - ``make throughput`` at 2, 3 and 4 lanes with the busy and waiting
        counters.
+   * - R8-1
+     - A walk launched in the cycle after a merge write takes its first row
+       from a search run before the write. Chunk 12 changes row 17 in cycle
+       100, chunk 13 (die 1, flagged at row 40) launches in 101, its walk
+       reads row 40 and never returns to row 17.
+     - high
+     - The plan now states what the RTL does for every launch in that cycle:
+       the first row is the lower of the search's row and the recent-write
+       row when the write changed a word.
+     - Bench run ``merge_race``; ``make bench-early``; the shared read and
+       second launch at 3 and 4 lanes in the bench's workload runs.
+   * - R8-2
+     - A count taken in the cycle after a write could miss or double that
+       write's flag.
+     - medium
+     - The count registers are updated with the flags, so a launch in W + 1
+       reads counts that already hold the write's flags. The plan says so.
+     - ``make bench-early`` (a chunk with two state flits on one row).
+   * - R8-3
+     - Two fences could be live in W + 1, and one fence register loaded by
+       the second chunk would open the first chunk's fence early.
+     - medium
+     - An early launch waits until no fence is closed, so one fence row and
+       state serve.
+     - The bench's planted fault ``fence_one_cycle_early``; ``make bench-
+       early``.
+   * - R8-4
+     - A chunk launched while the link is down, or in the cycle of the fall,
+       was not defined.
+     - medium
+     - It carries no remote dies, and a remote die's full walk stays due
+       until a chunk launches for it with the link up. The RTL already
+       behaves so.
+     - Bench runs ``d2d_reset`` and ``both_resets``; ``make bench-early``
+       (link drop during an early walk).
+   * - R8-5
+     - The count of a full walk was not stated.
+     - low
+     - 256.
+     - Check ``link_reset`` of ``make bench-extra``.
+   * - R8-6
+     - Statements of one launched chunk contradicted the second above two
+       lanes, and the Grades section named one parameter.
+     - medium
+     - Each statement qualified by the lane count; ``EARLY_LAUNCH`` named as
+       building the three steps.
+     - Review item.
+   * - R8-7
+     - Two launches in one cycle were not excluded.
+     - low
+     - At most one chunk launches in a cycle.
+     - The RTL's launch logic; the pipeline model.
+   * - R8-8
+     - No figure or model coverage for the new step.
+     - low
+     - Figures measured and entered in the Throughput paragraph. The pipeline
+       model holds one launched chunk, which :doc:`models` states among what
+       it leaves out.
+     - ``make throughput``.
 
 Smaller points
 --------------

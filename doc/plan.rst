@@ -175,13 +175,25 @@ Launch and hand-off
   chunk then waits as launched, keeping the mask, the full bits and the delta
   counts of its launch, until the assembler takes it, while its walks read
   ahead into their buffers. A second chunk can have its merges done while the
-  first waits, but it launches only after the first is taken. An engine is
+  first waits, but at two lanes it launches only after the first is taken
+  (above two lanes see Second launched chunk). At most one chunk launches in
+  a cycle. An engine is
   free two cycles after its last compare, once the dirty search no longer
   sees the flag it cleared. Its last flits may still wait in the buffer, and
   the next walk's flits queue behind them, so each die's deltas stay in
   chunk order. A walk puts one flit into the buffer for every row it walks,
   with a word mask of 0 where the row holds its old words, so the count of
-  dirty rows at launch is the count of the chunk's delta flits.
+  dirty rows at launch is the count of the chunk's delta flits. A die walked
+  in full counts 256.
+
+  A launch in the cycle after a merge write sees that write in both halves.
+  The count registers are updated with the flags, so its counts already hold
+  the flags that the write set. Its walks' search was run on the flags before
+  the write, so each walk takes as its first row the lower of the search's
+  row and the write's row, when the write changed a word (the recent-write
+  register). A chunk that launches while the link is down carries no remote
+  dies, and a remote die's full walk stays due until a chunk launches for it
+  with the link up.
 
 Link drop
   While the link is down, every remote engine is held aborted: its walk stops
@@ -212,7 +224,7 @@ Master port order
   walk counts as being at row p + 1 from the cycle in which it reads row p,
   since the row's words are captured by then. At most one chunk waits between
   its last merge and its launch, and at most one launched chunk waits for the
-  assembler.
+  assembler at two lanes, two above.
 
 Early launch and merge fence
   Above two lanes a chunk does not wait for its last merge. Its state flits
@@ -282,15 +294,15 @@ Delta count at an early launch
   The chunk is offered to the assembler only once its counts are fixed, so
   each header carries exactly the number of deltas that follow it. Until
   then its walks read ahead into their delta buffers as far as these have
-  room. As only one launched chunk waits for the assembler, a later chunk
-  launches only after this one is taken, and so after its merge has written.
+  room. A later chunk launches only once this one's counts are fixed (see
+  Second launched chunk), and so after its merge has written.
   A later chunk is therefore fenced only by its own merge. A launch in the
   cycle after a write takes that write's flag from the recent-write
   register, as a normal launch does: it holds the row of the previous
   cycle's merge write for one cycle, with a bit set when that write changed
   a word. No header is handed over before its counts are fixed, since a
-  later chunk could then launch and walk past a row that the merge has
-  still to write.
+  later chunk could then launch before them and walk past a row that the
+  merge has still to write.
 
   Everything else stands: each die still receives, for each chunk, exactly
   the state of all merges up to and including that chunk in API order and
@@ -318,7 +330,13 @@ Delta count at an early launch
   chunk order in its buffer. Its counts are taken at its own launch, when no
   merge of an earlier chunk is pending, so it can be fenced only by its own
   merge, and the count rule above holds for it unchanged. No third chunk
-  launches while two wait. A link drop removes the remote dies from both
+  launches while two wait. An early launch, whether first or second, waits
+  until no fence is closed, so one fence row and one fence state serve: a
+  second chunk whose flit enters the stage in W + 1 of the first chunk's
+  merge launches early no sooner than W + 2, when the first chunk's fence
+  has opened. Its launch in W + 1 as a normal launch (without state flits,
+  or with its merges done) follows the rule for a launch after a merge
+  write above. A link drop removes the remote dies from both
   launched chunks, and the next chunk for each remote die walks in full as
   before.
 
@@ -530,9 +548,10 @@ Grade                       LANES  Design description                     Throug
 make takes the grade as ``GRADE`` and builds it in ``build/GRADE``. Each grade
 has its own sign-off configuration in ``signoff/``, and its outline in
 ``flow/grades/GRADE.tcl`` is its only input to the layout scripts beside the
-netlist. The delta buffer's depth and the early launch are the only parts of
+netlist. The delta buffer's depth and ``EARLY_LAUNCH``, which builds the early launch,
+the shared walk read and the second launched chunk, are the only parts of
 the RTL set by the grade beyond the lanes, both from ``LANES`` in the
-package (``DELTA_DEPTH`` and ``EARLY_LAUNCH``).
+package.
 
 Floorplan
 ---------
