@@ -359,9 +359,13 @@ def merge_behind():
             builder.order("c", walked, z_master)
             builder.order("c", builder.shadow(0, z_row, values[z_row]), z_master)
         else:
+            # Z may merge once die 0's search offers row 40, which can come two
+            # cycles before the walk writes row 40 into the shadow, but never
+            # before the walk has taken its own fence row.
             walked = builder.shadow(0, WALK_AHEAD[0], values[WALK_AHEAD[0]])
             builder.order("s", x_master, walked)
-            builder.order("c", walked, z_master)
+            builder.order("c", x_master, z_master)
+            builder.order("c", builder.shadow(0, FENCE_ROW, x_value), z_master)
         sync(builder)
         rounds.append({"X": x_tag, "Z": z_tag, "row": z_row})
     return builder, rounds
