@@ -270,3 +270,25 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not run
      - not run
      - :doc:`015_early_launch`
+   * - lanes4-first
+     - deeb8d6, LANES 4, first outline
+     - routed, GDS; sign-off slack, electrical and clocks pass
+     - 85,476
+     - 53,233 (die)
+     - +69.9 (sign-off, func SS)
+     - 0
+     - +10.5 func, +10.5 shift (sign-off)
+     - 99 at global route
+     - 0
+     - :doc:`016_four_lane_first`
+   * - signoff-memory
+     - 31b254d, LANES 3
+     - whole sign-off, SIGNOFF PASS, 23.9 GB peak at eight threads
+     - 79,642
+     - 51,666 (die)
+     - +25.2 (sign-off, func SS)
+     - 0
+     - +10.5 func (sign-off)
+     - not read
+     - 0
+     - :doc:`016_four_lane_first`
