@@ -12,12 +12,15 @@ foreach threshold {SL L R} {
   }
 }
 set ::schedule_corner slow
-set ::taps_timed 24
 set ::chain_buffer BUFx4_ASAP7_75t_SL
 set ::chain_step 12.0
-set ::repeater_reach 40.0
-set ::repeater_buffer BUFx12_ASAP7_75t_SL
+# Branches to the far band cross most of the die from the macro root, so
+# their repeaters are strong and far apart, and their tap buffer drives the
+# first stretch as strongly.
+set ::repeater_reach 80.0
+set ::repeater_buffer BUFx24_ASAP7_75t_SL
 set ::tap_buffer BUFx4_ASAP7_75t_SL
+set ::long_tap_buffer BUFx16f_ASAP7_75t_SL
 
 # constraints after the tree
 # Port delays count from the mean arrival at the registers, which the SDC
@@ -36,32 +39,6 @@ proc slow_arrival {pin} {
 
 proc macro_arrival {name pin_name} {
   return [slow_arrival [get_pins $name/$pin_name]]
-}
-
-# ungated tree
-# Macros hang only on nets that no clock gate drives, below the two buffers
-# that the mux drives, found by walking the tree's buffers from its net.
-proc ungated_tree_nets {root} {
-  set found {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[string match clock_schedule_* [$net getName]]} continue
-    lappend found $net
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      set cell [get_lib_cells -quiet -of_objects [get_cells [$inst getName]]]
-      if {$cell eq "" || ![get_property $cell is_buffer]} continue
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  return $found
 }
 
 proc net_driver {net} {
@@ -139,21 +116,14 @@ proc lay_repeaters {role tap_x tap_y pin_x pin_y} {
   return $input
 }
 
-# A branch starts at a small tap buffer beside the tree net's pin nearest to
-# the macro, so that the registers under that net see one small load and no
-# wire toward the macro.
-proc tap_buffer {role tree_net x y} {
-  set inst [new_clock_cell clock_schedule_${role}_tap $::tap_buffer $x $y]
+# A branch starts at a tap buffer on the macro root's net, beside that net's
+# pin nearest to the macro.
+proc tap_buffer {role root_net x y master_name} {
+  set inst [new_clock_cell clock_schedule_${role}_tap $master_name $x $y]
   set net [new_clock_net clock_schedule_${role}_tap_net]
-  [$inst findITerm A] connect $tree_net
+  [$inst findITerm A] connect $root_net
   [$inst findITerm Y] connect $net
   return $inst
-}
-
-proc drop_tap_buffer {inst} {
-  set net [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $net
 }
 
 proc hang_macro {role name pin_name root_net target} {
@@ -166,55 +136,17 @@ proc hang_macro {role name pin_name root_net target} {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Of the taps whose driver switches well before the target, the nearest
-  # are timed with the fastest buffer, and the latest one that still comes
-  # before the target is taken.
-  set candidates {}
-  foreach tap [ungated_tree_nets $root_net] {
-    if {$tap eq $root_net} continue
-    set driver [net_driver $tap]
-    if {$driver eq "NULL"} continue
-    set at [slow_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-    if {$at > $target - $::chain_step} continue
-    lassign [nearest_pin $tap $pin_x $pin_y] reach tap_x tap_y
-    lappend candidates [list $reach $tap $tap_x $tap_y]
-  }
-  set candidates [lsort -real -index 0 $candidates]
-
-  set best {}
-  set nearest {}
-  foreach candidate [lrange $candidates 0 [expr {$::taps_timed - 1}]] {
-    lassign $candidate reach tree_net tap_x tap_y
-    set tap_cell [tap_buffer $role $tree_net $tap_x $tap_y]
-    set tap [[$tap_cell findITerm Y] getNet]
-    set input [lay_repeaters $role $tap_x $tap_y $pin_x $pin_y]
-    $input connect $tap
-    estimate_parasitics -placement
-    set error [expr {[macro_arrival $name $pin_name] - $target}]
-    if {$error <= 0 && (![llength $best] || $error > [lindex $best 0])} {
-      set best [list $error $tree_net $tap_x $tap_y]
-    }
-    if {![llength $nearest] || $error < [lindex $nearest 0]} {
-      set nearest [list $error $tree_net $tap_x $tap_y]
-    }
-    $input disconnect
-    drop_tap_buffer $tap_cell
-  }
-  if {![llength $nearest]} {
-    error "macro $role: no tap of the ungated tree comes before the target $target ps"
-  }
-  if {![llength $best]} {
-    puts [format "macro %s: no branch reaches it by the target, the earliest comes %+.1f ps late" \
-      $role [lindex $nearest 0]]
-    set best $nearest
-  }
-  lassign $best error tree_net tap_x tap_y
-  set tap_cell [tap_buffer $role $tree_net $tap_x $tap_y]
+  lassign [nearest_pin $root_net $pin_x $pin_y] reach tap_x tap_y
+  set tap_master [expr {$reach > [to_dbu $::repeater_reach] ? $::long_tap_buffer : $::tap_buffer}]
+  set tap_cell [tap_buffer $role $root_net $tap_x $tap_y $tap_master]
   set tap [[$tap_cell findITerm Y] getNet]
   set input [lay_repeaters $role $tap_x $tap_y $pin_x $pin_y]
   $input connect $tap
   estimate_parasitics -placement
   set error [expr {[macro_arrival $name $pin_name] - $target}]
+  if {$error > 0} {
+    puts [format "macro %s: the branch from the macro root comes %+.1f ps late" $role $error]
+  }
 
   # delay chain
   set stage 0
@@ -275,6 +207,9 @@ proc trim_macros {} {
 # The mux drives the register tree's root buffer and one more buffer beside
 # it for the macro branches, and nothing else. Taps on the mux's own net
 # loaded it with 27 fF and added about 70 ps to every register's insertion.
+# Every branch starts on the macro root's net and none on the register tree:
+# branch taps on the tree's trunk nets, and their edits after routing, moved
+# the registers' insertion by up to 30 ps from one layout to the next.
 set mux [clock_mux core]
 lassign [$mux getLocation] mux_x mux_y
 set macro_root [new_clock_cell clock_schedule_macro_root BUFx24_ASAP7_75t_SL $mux_x $mux_y]
@@ -292,9 +227,8 @@ puts [format "core_clk mean register arrival %.1f ps at %s, macro target %.1f ps
   $::register_mean $::schedule_corner $target]
 
 dict for {role entry} $::macro_clock_pins {
-  lassign $entry name pin_name root_name
-  set root [[block] findNet $root_name]
-  lassign [hang_macro $role $name $pin_name $root $target] tap master_name error
+  lassign $entry name pin_name
+  lassign [hang_macro $role $name $pin_name $macro_root_net $target] tap master_name error
   puts [format "macro %-8s %-36s tap %-28s %-22s %+6.1f ps from target" \
     $role $name $tap $master_name $error]
 }

@@ -19,7 +19,6 @@ set ::fast_macro_offset -48.0
 set ::fast_share 0.58
 set ::chain_buffer BUFx4_ASAP7_75t_SL
 set ::hold_margin 10.0
-set ::branch_cells 35.0
 set ::scan_in_delay 60.0
 set ::hold_buffer BUFx2_ASAP7_75t_R
 set ::hold_buffers_at_end 4
@@ -133,117 +132,6 @@ proc shorten_chain {role} {
   return 1
 }
 
-# A branch that comes late with no delay left moves its tap buffer one level
-# up the tree, to the input net of the buffer that drove its tap. The clock
-# mux drives the root buffer alone, since each tap on its net slows the whole
-# tree.
-proc net_driver {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return "NULL"
-}
-
-proc retap_up {role} {
-  set tap_cell [[block] findInst clock_schedule_${role}_tap]
-  if {$tap_cell eq "NULL"} {
-    return 0
-  }
-  set tree_net [[$tap_cell findITerm A] getNet]
-  set driver [net_driver $tree_net]
-  if {$driver eq "NULL" || ![get_property [get_lib_cells -of_objects [get_cells [[$driver getInst] getName]]] is_buffer]} {
-    return 0
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  if {$parent eq [[[clock_mux core] findITerm Y] getNet]} {
-    return 0
-  }
-  [$tap_cell findITerm A] disconnect
-  [$tap_cell findITerm A] connect $parent
-  touched $tree_net
-  touched $parent
-  return 1
-}
-
-# A late branch with neither delay nor a level to give moves to another net
-# of the ungated tree: the nearest whose driver switches early enough for a
-# tap buffer and the branch buffer, about 35 ps. Its repeaters go, since
-# routed wire costs less than their cells.
-proc tree_nets {root} {
-  set found {}
-  set queue [list $root]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[string match clock_schedule_* [$net getName]]} continue
-    lappend found $net
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set cell [get_lib_cells -quiet -of_objects [get_cells [[$pin getInst] getName]]]
-      if {$cell eq "" || ![get_property $cell is_buffer]} continue
-      lappend queue [[[$pin getInst] findITerm Y] getNet]
-    }
-  }
-  return $found
-}
-
-proc retap_near {role core_mean} {
-  set tap_cell [[block] findInst clock_schedule_${role}_tap]
-  if {$tap_cell eq "NULL"} {
-    return 0
-  }
-  set buffer [[block] findInst clock_schedule_$role]
-  set box [[$buffer findITerm Y] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set latest [expr {$core_mean + $::macro_offset - $::branch_cells}]
-  set mux [clock_mux core]
-  set root [[$mux findITerm Y] getNet]
-  set best {}
-  foreach net [tree_nets $root] {
-    if {$net eq $root} continue
-    set driver [net_driver $net]
-    set at [slow_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
-    if {$at > $latest} continue
-    foreach pin [$net getITerms] {
-      if {[[[$pin getInst] getMaster] isBlock]} continue
-      set pin_box [$pin getBBox]
-      set distance [expr {abs([$pin_box xMin] - $x) + abs([$pin_box yMin] - $y)}]
-      if {![llength $best] || $distance < [lindex $best 0]} {
-        set best [list $distance $net [$pin_box xMin] [$pin_box yMin]]
-      }
-    }
-  }
-  if {![llength $best]} {
-    return 0
-  }
-  lassign $best distance net tap_x tap_y
-  set old_net [[$tap_cell findITerm A] getNet]
-  [$tap_cell findITerm A] disconnect
-  [$tap_cell findITerm A] connect $net
-  $tap_cell setLocation $tap_x $tap_y
-  touched $old_net
-  touched $net
-
-  lassign [chain_of $role] tap chain
-  foreach inst $chain {
-    if {[string match clock_schedule_${role}_repeat* [$inst getName]]} {
-      set out [[$inst findITerm Y] getNet]
-      set in [[$inst findITerm A] getNet]
-      set loads [lmap pin [$out getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out
-      foreach pin $loads {
-        $pin connect $in
-      }
-      touched $in
-    }
-  }
-  return 1
-}
-
 proc trim_branch {role core_mean} {
   set buffer [[block] findInst clock_schedule_$role]
   set best {}
@@ -260,12 +148,13 @@ proc trim_branch {role core_mean} {
 
 # A branch still late with its fastest last buffer gets a stronger tap
 # buffer, which drives the wire toward the macro faster at the cost of a
-# little more load on the tree net.
+# little more load on the macro root.
 proc trim_tap {role core_mean} {
   set tap_cell [[block] findInst clock_schedule_${role}_tap]
   if {$tap_cell eq "NULL"} {
     return
   }
+  set original [[$tap_cell getMaster] getName]
   set best {}
   foreach size {4 6f 8 10 12 16f} {
     set master_name BUFx${size}_ASAP7_75t_SL
@@ -274,6 +163,10 @@ proc trim_tap {role core_mean} {
     if {![llength $best] || $worst < [lindex $best 0]} {
       set best [list $worst $master_name]
     }
+  }
+  if {[lindex $best 1] ne $original} {
+    touched [[$tap_cell findITerm A] getNet]
+    touched [[$tap_cell findITerm Y] getNet]
   }
   $tap_cell swapMaster [[ord::get_db] findMaster [lindex $best 1]]
 }
@@ -302,21 +195,16 @@ for {set round 1} {$round <= 3} {incr round} {
     incr edits
     global_route -start_incremental
 
-    # A chain stage, or a level of the tree, is worth about 19 ps at the slow
-    # corner. The shift that balances the SS and FF errors sets the count.
+    # A chain stage is worth about 19 ps at the slow corner. The shift that
+    # balances the SS and FF errors sets the count. The tap stays on the macro
+    # root's net, so a branch late with no chain left gets a stronger tap
+    # buffer below, and the register tree is never touched.
     set shift [expr {-($error + $fast) / (1.0 + $::fast_share)}]
     set stages [expr {round(-$shift / 19.0)}]
-    set moved 0
     for {set i 0} {$i < $stages} {incr i} {
-      if {[shorten_chain $role] || [retap_up $role]} {
-        continue
-      }
-      if {$moved || ![retap_near $role $core_mean]} {
+      if {![shorten_chain $role]} {
         break
       }
-      set moved 1
-      set stages [expr {round([branch_error $role $core_mean] / 19.0)}]
-      set i -1
     }
     for {set i 0} {$i < -$stages} {incr i} {
       lengthen_chain $role
