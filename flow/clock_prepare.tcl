@@ -37,12 +37,26 @@ foreach port {core_clk d2d_clk} {
   set beside [expr {$x >= [$core xMax] - 2 * $width ? $x - [[$inverter getMaster] getWidth] : $x + $width}]
   $inverter setLocation $beside $y
 
+  # The wrapper names the kit's RVT mux, which took 52 ps of core_clk's 341 ps
+  # at SS, the slowest cell on every clock path, macro branches included. It
+  # takes the tree buffers' SLVT instead, about 20 ps faster.
+  $mux swapMaster [[ord::get_db] findMaster [regsub {_R$} [[$mux getMaster] getName] _SL]]
+
   # The tree builder may copy a gate of the clock network to split its load.
   # A copied mux gives the tree several roots, which the d2d balance and the
   # macro branches do not expect, so each mux stays one cell.
   set_dont_touch [get_cells [$mux getName]]
 }
 detailed_placement
+
+# The muxes and their select inverters stay where they now stand. Left
+# placed, they moved about 1 um when the macro branches' cells were
+# legalized beside them, which changed the insertion by 2 ps.
+foreach domain {core d2d} {
+  set mux [clock_mux $domain]
+  $mux setPlacementStatus FIRM
+  [[block] findInst [regsub {u_mux$} [$mux getName] u_select_inverter]] setPlacementStatus FIRM
+}
 
 # macros off the tree
 # The tree is built for the registers alone. clock_schedule.tcl hangs each
