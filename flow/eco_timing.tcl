@@ -12,6 +12,13 @@ set ::eco_hold_margin 5.0
 # read 3 to 5 ps lower at sign-off than here after the ECO's own rerouting,
 # and a buffer on an SI pin costs no functional path anything.
 set ::eco_shift_hold_margin 12.0
+
+# Ends fed from a data input port get a wider margin still, in both modes.
+# Sign-off times one corner at a time and takes the register nearest that
+# corner's mean as the port delays' reference, where this session, with
+# both corners loaded, takes one near both means: cmd_data into the skid
+# buffer read 1.8 ps lower at FF there, and a chain head fed by scan_in 4.2.
+set ::eco_port_hold_margin 16.0
 set ::eco_hold_buffer BUFx2_ASAP7_75t_R
 set ::eco_hold_buffers_at_end 4
 set ::eco_setup_passes 4
@@ -174,10 +181,10 @@ proc net_driver {net} {
   error "net [$net getName] has no driver"
 }
 
-proc pad_hold {mode scene margin} {
+proc pad_hold {mode scene margin {from {}}} {
   set_mode $mode
   set added 0
-  foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
+  foreach path [find_timing_paths {*}$from -path_delay min -scene $scene -group_path_count 100000 \
       -endpoint_path_count 1 -slack_max $margin] {
     set endpoint [get_property $path endpoint]
     if {[get_property $endpoint is_port]} {
@@ -202,7 +209,12 @@ proc pad_hold {mode scene margin} {
 }
 
 set buffered [pad_hold func fast $::eco_hold_margin]
+set data_inputs [lmap port [all_inputs] {
+  expr {[get_full_name $port] in {core_clk d2d_clk scan_clk scan_mode scan_en core_rst_n d2d_rst_n} ? [continue] : $port}
+}]
+incr buffered [pad_hold func fast $::eco_port_hold_margin [list -from $data_inputs]]
 incr buffered [pad_hold shift shift_fast $::eco_shift_hold_margin]
+incr buffered [pad_hold shift shift_fast $::eco_port_hold_margin [list -from $data_inputs]]
 eco_note "cells resized $sized, hold buffers added $buffered"
 
 # placement and wires
