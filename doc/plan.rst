@@ -345,10 +345,12 @@ Skew schedule
 The register tree of core_clk is built with the macros' clock pins
 disconnected, and each macro is then hung on the tree at the arrival that the
 schedule gives. The clock mux drives only two buffers beside it: the register
-tree's root and a root for the macro branches. Each branch starts at a small
-tap buffer on one of these nets, or on an ungated net of the register tree,
-and runs through delay buffers and repeaters to a buffer beside its macro.
-After routing the branches are trimmed again on extracted parasitics.
+tree's root and a root for the macro branches. Each branch starts at a tap
+buffer on the macro root's net, never on the register tree, and runs through
+delay buffers and repeaters (BUFx24, at most 80 um apart) to a buffer beside
+its macro. After routing the branches are trimmed again on extracted
+parasitics, by their delay chains and the cells of their first and last
+buffers, so the register tree is never edited after it is built.
 Offsets are from the mean arrival at the flops outside the schedule. An offset made of buffer delay shrinks at the faster corners, so
 each corner has its own planned value and is held to it within 15 ps.
 
@@ -381,6 +383,82 @@ clock-to-output (far above 80 ps) covers. A path from a macro back to itself
 sees no skew. At FF the hold check into a macro uses the FF offset of
 -48 ps. The paths into the macros are checked at the first placement with
 the offsets applied as clock latency.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+core_clk's insertion is the late arrival at the latest register or macro
+clock pin, from the port, at SS with the 5% derate. The specification allows
+350 ps, and the layout aims at 335 ps so that later RTL changes find room.
+The macros arrive 80 ps before the mean, so a register is always the latest
+pin, and the register tree alone sets the figure.
+
+The tree is balanced, so its insertion follows from its farthest sink. The
+clock pin stands on the north edge over channel B, at x = 86 um in every
+grade, and the farthest registers lie in the south-east corner below the
+keep-out, (W - 86) + H from the pin: 364 um at two lanes and 375 um at three.
+The path there passes five segments:
+
+=====================  =============================================  ==================  ==================
+Segment                What it holds                                  Two lanes           Three lanes
+=====================  =============================================  ==================  ==================
+port to root buffer    port wire, clock mux (SLVT), wire to the root  31.8 ps, 4 um       32.7 ps, 9 um
+trunk                  root buffer and its wire to the level-2        41.1 ps, 117 um     49.8 ps, 136 um
+                       buffer near the middle of the core
+branch                 level 2 to the leaf-level buffer beside the    103.3 ps, 160 um    114.7 ps, 159 um
+                       clock gate, two or three levels
+clock gate             ICGx1 and its input wire                       25.2 ps             26.7 ps
+leaf cluster           one or two buffer levels behind the gate, to   80.0 ps, 68 um      79.7 ps, 70 um
+                       up to 90 registers
+farthest register      sum                                            281.4 ps            303.6 ps
+=====================  =============================================  ==================  ==================
+
+Trunk and branch together cost 0.52 ps/um at two lanes and 0.56 ps/um at
+three, over the distance from the pin to the farthest gate. The clock mux,
+the gate and the leaf cluster do not depend on the die. With D = (W - 86) + H
+and the cluster's 70 um and the port's 9 um taken off it, the farthest
+register arrives at
+
+  t_far = 33 + 0.56 (D - 79) + 27 + 80 ps
+
+which gives 306 ps at three lanes (303.6 ps measured) and 288 ps at two
+(281.4 ps measured, at 0.52 ps/um). Balancing holds every other register
+near the farthest one's arrival. The latest register comes a little after it
+(8.2 and 12.0 ps here): it lies nearer the pin, and balancing gave its path
+an extra branch level or a weaker buffer in its cluster.
+
+The tail, insertion less the mean arrival, has two parts. The late arrival
+at a pin lies at most 8.5% of the insertion above its mid arrival (the
+derate on both edges and the slower late slew), 21 to 26 ps. The latest
+register's mid arrival lies above the mean by at most half the skew outside
+the schedule, 8 to 15 ps, in every layout of runs clock-1 to clock-4. So
+the tail stays under 0.085 times the insertion plus half the skew: 36 ps at
+two lanes and 41 ps at three for the figures in the next table, against
+32.1 and 35.6 ps measured, and 46 ps for release 1.1's three-lane tree,
+which measured 40.9 ps.
+
+==============================  ==================  ==================
+Clock check at SS               Two lanes           Three lanes
+==============================  ==================  ==================
+mean arrival                    261.3 ps            276.2 ps
+latest register (insertion)     293.4 ps            311.8 ps
+tail                            32.1 ps             35.6 ps
+skew outside the schedule       22.7 ps             29.1 ps
+==============================  ==================  ==================
+
+These are the layouts of run clock-4 in the table of runs. Release 1.1 gave
+324.8 and 341.1 ps, with tails of 34 and 41 ps. Before that run the clock
+mux was the kit's RVT cell (52 ps at three lanes), and the macro branches
+took taps on the register tree's trunk, whose load then changed with every
+branch edit after routing.
+
+A four-lane die of 274 x 196 um keeps the pin at x = 86 um, so D = 384 um,
+9 um more than at three lanes. The formula gives 311 ps for its farthest
+register and, with the three-lane grade's 8 ps to the latest, about 319 ps
+of insertion at SS, 16 ps under the aim, if its gated groups stay as they
+are. A new clock gate with more than about 90 registers, or a gated group
+spread over more than 70 um, adds a buffer level (25 to 35 ps) to the leaf
+cluster, and is the change to watch in the RTL.
 
 Grades
 ------
