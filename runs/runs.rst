@@ -258,3 +258,60 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`013_release`
+   * - clock-1
+     - 31b254d and c2bb23f, three lanes
+     - routed, ECO, GDS, clock check (341.1 and 371.4 ps insertion)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - :doc:`014_clock_tree`
+   * - clock-2
+     - 248fa53 (branches on the macro root), both grades; c2bb23f with the
+       same fix, three lanes
+     - routed, ECO, GDS, clock check, sign-off slack and electrical
+     - not read
+     - not read
+     - +66.9 / +25.0 (sign-off, func SS)
+     - 0
+     - +8.9 / +11.0 func, +10.2 / +11.0 shift (sign-off)
+     - not read
+     - 0
+     - :doc:`014_clock_tree`
+   * - clock-3
+     - 248fa53 with SLVT clock mux and gates, both grades
+     - routed, ECO, GDS, clock check (two lanes fails on outq3), three
+       lanes sign-off slack and electrical
+     - not read
+     - not read
+     - +36.5 three lanes (sign-off, func SS)
+     - 0
+     - +10.6 func, +10.6 shift three lanes (sign-off)
+     - not read
+     - 0
+     - :doc:`014_clock_tree`
+   * - clock-4
+     - b807a13 (SLVT clock mux), both grades
+     - routed, ECO, GDS, clock check, two lanes sign-off slack and electrical
+     - not read
+     - not read
+     - +37.1 two lanes (sign-off, func SS)
+     - 0
+     - +10.9 func, +7.8 shift two lanes (sign-off)
+     - not read
+     - 0
+     - :doc:`014_clock_tree`
+   * - clock-4b
+     - fc7f045 (port-fed hold margin), both grades
+     - ECO, GDS, clock check, sign-off slack and electrical
+     - not read
+     - not read
+     - +37.1 / +18.7 (sign-off, func SS)
+     - 0
+     - +10.9 / +10.6 func, +11.0 / +10.6 shift (sign-off)
+     - not read
+     - 0
+     - :doc:`014_clock_tree`
