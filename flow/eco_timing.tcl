@@ -15,7 +15,7 @@ set ::eco_shift_hold_margin 12.0
 
 # Ends fed from a data input port get a wider margin still, in both modes.
 # Sign-off times one corner at a time and takes the register nearest that
-# corner's mean as the port delays' reference, where this session, with
+# corner's mean as the port delays' reference, where this script, with
 # both corners loaded, takes one near both means: cmd_data into the skid
 # buffer read 1.8 ps lower at FF there, and a chain head fed by scan_in 4.2.
 set ::eco_port_hold_margin 16.0
