@@ -47,6 +47,13 @@ module out_queue
   logic [5:0]   read_position;
   logic [6:0]   space_up;
   logic [6:0]   space_down;
+  logic [5:0]   read_pointer_up;
+  logic         capture_ready;
+  logic         capture_waiting;
+  logic [6:0]   space_ready;
+  logic [6:0]   space_waiting;
+  logic [5:0]   pointer_ready;
+  logic [5:0]   pointer_waiting;
   logic [255:0] ram_read_data;
 
   assign write_enable = write & ~flush;
@@ -55,7 +62,9 @@ module out_queue
 
   // A fetch is at most one entry from read_pointer, so six bits compare.
   assign arrival = fetch_valid & (fetch_pointer == read_pointer);
-  assign capture = arrival & (~out_valid | read_ready);
+  assign capture_ready = arrival;
+  assign capture_waiting = arrival & ~out_valid;
+  assign capture = read_ready ? capture_ready : capture_waiting;
 
   // Read one entry further on when the flit in flight will be taken now: the
   // register is empty, or it holds a flit offered for the first time.
@@ -68,8 +77,31 @@ module out_queue
   assign read_enable = read_wanted & ~write_enable & ~flush;
 
   // Writes and read_ready arrive late, so they only pick one of these.
+  // read_ready on queue 0 is the local port's ready, with half the cycle
+  // spent outside the block, so the pointer and the count are formed for
+  // both of its values and it only selects one.
   assign space_up = space + 7'd1;
   assign space_down = space - 7'd1;
+  assign read_pointer_up = read_pointer + 6'd1;
+
+  always_comb begin
+    space_ready = space;
+    if (write_enable & ~capture_ready) begin
+      space_ready = space_down;
+    end else if (capture_ready & ~write_enable) begin
+      space_ready = space_up;
+    end
+
+    space_waiting = space;
+    if (write_enable & ~capture_waiting) begin
+      space_waiting = space_down;
+    end else if (capture_waiting & ~write_enable) begin
+      space_waiting = space_up;
+    end
+
+    pointer_ready = capture_ready ? read_pointer_up : read_pointer;
+    pointer_waiting = capture_waiting ? read_pointer_up : read_pointer;
+  end
 
   always_ff @(posedge clk) begin
     if (rst | flush) begin
@@ -83,15 +115,10 @@ module out_queue
       space <= 7'(QUEUE_DEPTH);
     end else begin
       write_pointer <= write_pointer + 6'(write_enable);
-      read_pointer <= read_pointer + 6'(capture);
+      read_pointer <= read_ready ? pointer_ready : pointer_waiting;
       fetch_valid <= read_enable;
       fetch_pointer <= read_position;
-
-      if (write_enable & ~capture) begin
-        space <= space_down;
-      end else if (capture & ~write_enable) begin
-        space <= space_up;
-      end
+      space <= read_ready ? space_ready : space_waiting;
 
       if (capture) begin
         out_valid <= 1'b1;

@@ -34,31 +34,62 @@ module retire_window
 
   // per die: headers issued and tokens matched
   logic [3:0]            head_issue;
-  logic [1:0]            arrived [4];
+  logic [1:0]            arrived [1:3];
   logic [COUNT_BITS-1:0] owed [4];
   logic [COUNT_BITS-1:0] pending [4];
-  logic [COUNT_BITS-1:0] accepted [4];
+  logic [COUNT_BITS-1:0] accepted [1:3];
   logic [3:0]            clearing;
 
   always_comb begin
     head_issue[0] = loc_head_issue;
     for (int k = 1; k < 4; k++) begin
       head_issue[k] = rem_head_issue & (rem_head_queue == 2'(k));
-    end
-    arrived[0] = {1'b0, loc_token};
-    for (int k = 1; k < 4; k++) begin
       arrived[k] = token_return[k-1];
+      accepted[k] = (COUNT_BITS'(arrived[k]) > owed[k]) ? owed[k] : COUNT_BITS'(arrived[k]);
     end
     for (int k = 0; k < 4; k++) begin
-      accepted[k] = (COUNT_BITS'(arrived[k]) > owed[k]) ? owed[k] : COUNT_BITS'(arrived[k]);
       clearing[k] = pending[k] != '0;
     end
   end
 
+  // The local die's counts are formed for every value of loc_token and of
+  // its header issue, which follows loc_ready, and the two only select one.
+  // Both ports arrive late in the cycle, so no adder may follow them.
+  logic                  local_accept;
+  logic [COUNT_BITS-1:0] local_owed_up;
+  logic [COUNT_BITS-1:0] local_owed_down;
+  logic [COUNT_BITS-1:0] local_owed_next;
+  logic [COUNT_BITS-1:0] local_pending_kept;
+  logic [COUNT_BITS-1:0] local_pending_taken;
+  logic [COUNT_BITS-1:0] local_pending_next;
+
+  assign local_accept = loc_token & (owed[0] != '0);
+  assign local_owed_up = owed[0] + COUNT_BITS'(1);
+  assign local_owed_down = owed[0] - COUNT_BITS'(1);
+  assign local_pending_kept = pending[0] - COUNT_BITS'(clearing[0]);
+  assign local_pending_taken = pending[0] + COUNT_BITS'(1) - COUNT_BITS'(clearing[0]);
+
+  always_comb begin
+    local_owed_next = owed[0];
+    if (head_issue[0] & ~local_accept) begin
+      local_owed_next = local_owed_up;
+    end else if (local_accept & ~head_issue[0]) begin
+      local_owed_next = local_owed_down;
+    end
+    local_pending_next = local_accept ? local_pending_taken : local_pending_kept;
+  end
+
   // Remote counts are dropped while the link is down.
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (rst | ((k != 0) & ~link_up)) begin
+    if (rst) begin
+      owed[0] <= '0;
+      pending[0] <= '0;
+    end else begin
+      owed[0] <= local_owed_next;
+      pending[0] <= local_pending_next;
+    end
+    for (int k = 1; k < 4; k++) begin
+      if (rst | ~link_up) begin
         owed[k] <= '0;
         pending[k] <= '0;
       end else begin
