@@ -27,7 +27,7 @@ module issue_ctrl
   output logic [1:0]   fifo_dest,
   output logic [255:0] fifo_data,
 
-  output logic         loc_head_issue,
+  output logic         loc_head_offered,
   output logic [7:0]   loc_head_seq,
   output logic         rem_head_issue,
   output logic [1:0]   rem_head_queue,
@@ -48,13 +48,18 @@ module issue_ctrl
   // local port register
   // loc_ready reaches the queue's read side in the same cycle. The queue
   // decides its SRAM reads from flops alone, so only its output register and
-  // this one wait for the port.
+  // this one wait for the port. The port arrives late, so the take is formed
+  // for both of its values and loc_ready only selects one.
+  logic local_allowed;
+  logic local_ready_take;
   logic local_take;
   logic port_advance;
 
+  assign local_allowed = ~q_read_head[0] | in_window[0];
+  assign local_ready_take = q_read_valid[0] & local_allowed;
   assign port_advance = ~loc_valid | loc_ready;
-  assign q_read_ready[0] = port_advance & (~q_read_head[0] | in_window[0]);
-  assign local_take = q_read_valid[0] & q_read_ready[0];
+  assign q_read_ready[0] = loc_ready ? local_allowed : (local_allowed & ~loc_valid);
+  assign local_take = loc_ready ? local_ready_take : (local_ready_take & ~loc_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,7 +80,8 @@ module issue_ctrl
 
   // A local header counts as issued when the die takes it, so that a token
   // arriving while it waits on loc_ready is checked against older chunks.
-  assign loc_head_issue = loc_valid & loc_ready & loc_is_head;
+  // The retire window takes loc_ready itself.
+  assign loc_head_offered = loc_valid & loc_is_head;
   assign loc_head_seq = loc_data[13:6];
 
   // remote issue loop

@@ -14,7 +14,8 @@ module retire_window
   input  logic       alloc_valid,
   input  logic [7:0] alloc_seq,
   input  logic [3:0] alloc_mask,
-  input  logic       loc_head_issue,
+  input  logic       loc_ready,
+  input  logic       loc_head_offered,
   input  logic [7:0] loc_head_seq,
   input  logic       rem_head_issue,
   input  logic [1:0] rem_head_queue,
@@ -33,7 +34,7 @@ module retire_window
   assign oldest_slot = oldest_seq[4:0];
 
   // per die: headers issued and tokens matched
-  logic [3:0]            head_issue;
+  logic [3:1]            head_issue;
   logic [1:0]            arrived [1:3];
   logic [COUNT_BITS-1:0] owed [4];
   logic [COUNT_BITS-1:0] pending [4];
@@ -41,7 +42,6 @@ module retire_window
   logic [3:0]            clearing;
 
   always_comb begin
-    head_issue[0] = loc_head_issue;
     for (int k = 1; k < 4; k++) begin
       head_issue[k] = rem_head_issue & (rem_head_queue == 2'(k));
       arrived[k] = token_return[k-1];
@@ -52,31 +52,41 @@ module retire_window
     end
   end
 
-  // The local die's counts are formed for every value of loc_token and of
-  // its header issue, which follows loc_ready, and the two only select one.
-  // Both ports arrive late in the cycle, so no adder may follow them.
-  logic                  local_accept;
+  // The local die's next counts are formed for every value of loc_ready and
+  // loc_token, and the two ports only select one. They arrive late from
+  // outside the block, so no adder may follow them. A header counts as issued
+  // when the die takes it, and a token is dropped when nothing is owed.
+  logic                  local_owed_any;
   logic [COUNT_BITS-1:0] local_owed_up;
   logic [COUNT_BITS-1:0] local_owed_down;
+  logic [COUNT_BITS-1:0] owed_if_token;
+  logic [COUNT_BITS-1:0] owed_if_ready;
+  logic [COUNT_BITS-1:0] owed_if_both;
   logic [COUNT_BITS-1:0] local_owed_next;
   logic [COUNT_BITS-1:0] local_pending_kept;
   logic [COUNT_BITS-1:0] local_pending_taken;
+  logic [COUNT_BITS-1:0] pending_if_token;
   logic [COUNT_BITS-1:0] local_pending_next;
 
-  assign local_accept = loc_token & (owed[0] != '0);
+  assign local_owed_any = owed[0] != '0;
   assign local_owed_up = owed[0] + COUNT_BITS'(1);
   assign local_owed_down = owed[0] - COUNT_BITS'(1);
+  assign owed_if_token = local_owed_any ? local_owed_down : owed[0];
+  assign owed_if_ready = loc_head_offered ? local_owed_up : owed[0];
+  assign owed_if_both = local_owed_any ? (loc_head_offered ? owed[0] : local_owed_down) : owed_if_ready;
+
   assign local_pending_kept = pending[0] - COUNT_BITS'(clearing[0]);
   assign local_pending_taken = pending[0] + COUNT_BITS'(1) - COUNT_BITS'(clearing[0]);
+  assign pending_if_token = local_owed_any ? local_pending_taken : local_pending_kept;
 
   always_comb begin
-    local_owed_next = owed[0];
-    if (head_issue[0] & ~local_accept) begin
-      local_owed_next = local_owed_up;
-    end else if (local_accept & ~head_issue[0]) begin
-      local_owed_next = local_owed_down;
-    end
-    local_pending_next = local_accept ? local_pending_taken : local_pending_kept;
+    case ({loc_ready, loc_token})
+      2'b00:   local_owed_next = owed[0];
+      2'b01:   local_owed_next = owed_if_token;
+      2'b10:   local_owed_next = owed_if_ready;
+      default: local_owed_next = owed_if_both;
+    endcase
+    local_pending_next = loc_token ? pending_if_token : local_pending_kept;
   end
 
   // Remote counts are dropped while the link is down.

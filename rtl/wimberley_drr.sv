@@ -184,7 +184,7 @@ module wimberley_drr
   logic [7:0]   oldest_seq;
 
   // issue to window and crossing
-  logic         loc_head_issue;
+  logic         loc_head_offered;
   logic [7:0]   loc_head_seq;
   logic         rem_head_issue;
   logic [1:0]   rem_head_queue;
@@ -482,45 +482,46 @@ module wimberley_drr
   );
 
   issue_ctrl u_issue (
-    .clk            (clk_core),
-    .rst            (core_reset),
-    .die_id         (die_id),
-    .link_up        (link_up_core),
-    .oldest_seq     (oldest_seq),
-    .q_read_valid   (q_read_valid),
-    .q_read_ready   (q_read_ready),
-    .q_read_data    (q_read_data),
-    .q_read_head    (q_read_head),
-    .loc_valid      (loc_valid_reg),
-    .loc_ready      (loc_ready),
-    .loc_data       (loc_data),
-    .credit_return  (credit_return),
-    .fifo_full      (fifo_full),
-    .fifo_push      (fifo_push),
-    .fifo_dest      (fifo_dest),
-    .fifo_data      (fifo_data),
-    .loc_head_issue (loc_head_issue),
-    .loc_head_seq   (loc_head_seq),
-    .rem_head_issue (rem_head_issue),
-    .rem_head_queue (rem_head_queue),
-    .rem_head_seq   (rem_head_seq)
+    .clk              (clk_core),
+    .rst              (core_reset),
+    .die_id           (die_id),
+    .link_up          (link_up_core),
+    .oldest_seq       (oldest_seq),
+    .q_read_valid     (q_read_valid),
+    .q_read_ready     (q_read_ready),
+    .q_read_data      (q_read_data),
+    .q_read_head      (q_read_head),
+    .loc_valid        (loc_valid_reg),
+    .loc_ready        (loc_ready),
+    .loc_data         (loc_data),
+    .credit_return    (credit_return),
+    .fifo_full        (fifo_full),
+    .fifo_push        (fifo_push),
+    .fifo_dest        (fifo_dest),
+    .fifo_data        (fifo_data),
+    .loc_head_offered (loc_head_offered),
+    .loc_head_seq     (loc_head_seq),
+    .rem_head_issue   (rem_head_issue),
+    .rem_head_queue   (rem_head_queue),
+    .rem_head_seq     (rem_head_seq)
   );
 
   retire_window u_retire (
-    .clk            (clk_core),
-    .rst            (core_reset),
-    .link_up        (link_up_core),
-    .alloc_valid    (ch_valid & ch_ready),
-    .alloc_seq      (ch_seq),
-    .alloc_mask     (ch_mask),
-    .loc_head_issue (loc_head_issue),
-    .loc_head_seq   (loc_head_seq),
-    .rem_head_issue (rem_head_issue),
-    .rem_head_queue (rem_head_queue),
-    .rem_head_seq   (rem_head_seq),
-    .loc_token      (loc_token),
-    .token_return   (token_return),
-    .oldest_seq     (oldest_seq)
+    .clk              (clk_core),
+    .rst              (core_reset),
+    .link_up          (link_up_core),
+    .alloc_valid      (ch_valid & ch_ready),
+    .alloc_seq        (ch_seq),
+    .alloc_mask       (ch_mask),
+    .loc_ready        (loc_ready),
+    .loc_head_offered (loc_head_offered),
+    .loc_head_seq     (loc_head_seq),
+    .rem_head_issue   (rem_head_issue),
+    .rem_head_queue   (rem_head_queue),
+    .rem_head_seq     (rem_head_seq),
+    .loc_token        (loc_token),
+    .token_return     (token_return),
+    .oldest_seq       (oldest_seq)
   );
 
   d2d_link u_link (
