@@ -49,17 +49,22 @@ module issue_ctrl
   // loc_ready reaches the queue's read side in the same cycle. The queue
   // decides its SRAM reads from flops alone, so only its output register and
   // this one wait for the port. The port arrives late, so the take is formed
-  // for both of its values and loc_ready only selects one.
-  logic local_allowed;
-  logic local_ready_take;
-  logic local_take;
-  logic port_advance;
+  // for both of its values, kept as nets so that synthesis leaves loc_ready
+  // to select last.
+  (* keep *) logic local_allowed;
+  (* keep *) logic local_allowed_waiting;
+  (* keep *) logic local_ready_take;
+  (* keep *) logic local_waiting_take;
+  logic            local_take;
+  logic            port_advance;
 
   assign local_allowed = ~q_read_head[0] | in_window[0];
+  assign local_allowed_waiting = local_allowed & ~loc_valid;
   assign local_ready_take = q_read_valid[0] & local_allowed;
+  assign local_waiting_take = local_ready_take & ~loc_valid;
   assign port_advance = ~loc_valid | loc_ready;
-  assign q_read_ready[0] = loc_ready ? local_allowed : (local_allowed & ~loc_valid);
-  assign local_take = loc_ready ? local_ready_take : (local_ready_take & ~loc_valid);
+  assign q_read_ready[0] = loc_ready ? local_allowed : local_allowed_waiting;
+  assign local_take = loc_ready ? local_ready_take : local_waiting_take;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -48,12 +48,12 @@ module out_queue
   logic [6:0]   space_up;
   logic [6:0]   space_down;
   logic [5:0]   read_pointer_up;
-  logic         capture_ready;
-  logic         capture_waiting;
-  logic [6:0]   space_ready;
-  logic [6:0]   space_waiting;
-  logic [5:0]   pointer_ready;
-  logic [5:0]   pointer_waiting;
+  (* keep *) logic       capture_ready;
+  (* keep *) logic       capture_waiting;
+  (* keep *) logic [6:0] space_ready;
+  (* keep *) logic [6:0] space_waiting;
+  (* keep *) logic [5:0] pointer_ready;
+  (* keep *) logic [5:0] pointer_waiting;
   logic [255:0] ram_read_data;
 
   assign write_enable = write & ~flush;
@@ -79,7 +79,8 @@ module out_queue
   // Writes and read_ready arrive late, so they only pick one of these.
   // read_ready on queue 0 is the local port's ready, with half the cycle
   // spent outside the block, so the pointer and the count are formed for
-  // both of its values and it only selects one.
+  // both of its values and it only selects one. The choices are kept as nets,
+  // since synthesis otherwise merges read_ready back into them.
   assign space_up = space + 7'd1;
   assign space_down = space - 7'd1;
   assign read_pointer_up = read_pointer + 6'd1;

@@ -54,19 +54,21 @@ module retire_window
 
   // The local die's next counts are formed for every value of loc_ready and
   // loc_token, and the two ports only select one. They arrive late from
-  // outside the block, so no adder may follow them. A header counts as issued
-  // when the die takes it, and a token is dropped when nothing is owed.
-  logic                  local_owed_any;
-  logic [COUNT_BITS-1:0] local_owed_up;
-  logic [COUNT_BITS-1:0] local_owed_down;
-  logic [COUNT_BITS-1:0] owed_if_token;
-  logic [COUNT_BITS-1:0] owed_if_ready;
-  logic [COUNT_BITS-1:0] owed_if_both;
-  logic [COUNT_BITS-1:0] local_owed_next;
-  logic [COUNT_BITS-1:0] local_pending_kept;
-  logic [COUNT_BITS-1:0] local_pending_taken;
-  logic [COUNT_BITS-1:0] pending_if_token;
-  logic [COUNT_BITS-1:0] local_pending_next;
+  // outside the block, so no adder may follow them. The choices are kept as
+  // nets, since synthesis otherwise merges the ports back into the sums. A
+  // header counts as issued when the die takes it, and a token is dropped
+  // when nothing is owed.
+  logic                             local_owed_any;
+  logic [COUNT_BITS-1:0]            local_owed_up;
+  logic [COUNT_BITS-1:0]            local_owed_down;
+  (* keep *) logic [COUNT_BITS-1:0] owed_if_token;
+  (* keep *) logic [COUNT_BITS-1:0] owed_if_ready;
+  (* keep *) logic [COUNT_BITS-1:0] owed_if_both;
+  logic [COUNT_BITS-1:0]            local_owed_next;
+  (* keep *) logic [COUNT_BITS-1:0] local_pending_kept;
+  logic [COUNT_BITS-1:0]            local_pending_taken;
+  (* keep *) logic [COUNT_BITS-1:0] pending_if_token;
+  logic [COUNT_BITS-1:0]            local_pending_next;
 
   assign local_owed_any = owed[0] != '0;
   assign local_owed_up = owed[0] + COUNT_BITS'(1);
