@@ -295,6 +295,18 @@ check-views:
 check-views-faults:
 	tests/views/run.sh $(VIEWS) $(VIEWS)/faults $(VIEW_CHECK_ARGUMENTS)
 
+# worst setup path from every input port at SS, with its depth in cells,
+# on the routed database unless PORT_PATHS_ODB names another
+PORT_PATHS_ODB ?= $(RESULTS)/6_final.odb
+PORT_PATHS := $(FLOW_WORK)/port_paths.txt
+
+.PHONY: port-paths
+port-paths:
+	LAYOUT_ODB=$(PORT_PATHS_ODB) PLATFORM_DIR=$(VIEW_PLATFORM) PROJECT_ROOT=$(ROOT) CHECK_LIBERTY="$(VIEW_LIBERTY_SS)" \
+	  PORT_PATHS=$(PORT_PATHS) $(ROUTER_BATCH) scripts/port_paths.tcl > $(FLOW_WORK)/port_paths.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/port_paths.log; exit 1; }
+	cat $(PORT_PATHS)
+
 # project checks: scan shift, four-state reset, budgets
 # The scan shift and the budgets read the placed design unless SCAN_NETLIST,
 # BUDGET_DEF and BUDGET_NETLIST name the routed one.
