@@ -269,6 +269,12 @@ issues in the same cycle under the same window check. Tokens from remote dies
 arrive as Gray counters from the faster clock, so a die can return more than
 one token in a core cycle. Each retires that die's oldest chunk still owed.
 
+loc_ready and loc_token arrive 450 ps into the cycle. The local queue's
+pointer and free count, the port register's load and the local die's owed
+and pending counts are therefore formed ahead for each value of these two
+ports, which then only select one, and synthesis keeps the values as nets.
+No adder or compare follows either port.
+
 Clock-domain crossings
 ----------------------
 

@@ -258,3 +258,15 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`013_release`
+   * - port-paths
+     - 8905e1e (31b254d before), both grades, 4 layout threads
+     - routed, ECO; port paths, floorplan check, equivalence, bench with
+       lock and design, bench with probes, checks beside the bench
+     - 71,748 / 79,709
+     - 11,471 / 12,669
+     - +80.5 / +44.6 (final report, func SS)
+     - 0
+     - +11.7 / +10.9 func (final report)
+     - not read
+     - not read
+     - :doc:`014_port_paths`
