@@ -175,9 +175,8 @@ Launch and hand-off
   chunk then waits as launched, keeping the mask, the full bits and the delta
   counts of its launch, until the assembler takes it, while its walks read
   ahead into their buffers. A second chunk can have its merges done while the
-  first waits, but at two lanes it launches only after the first is taken
-  (above two lanes see Second launched chunk). At most one chunk launches in
-  a cycle. An engine is
+  first waits, but it launches only after the first is taken. At most one
+  chunk launches in a cycle. An engine is
   free two cycles after its last compare, once the dirty search no longer
   sees the flag it cleared. Its last flits may still wait in the buffer, and
   the next walk's flits queue behind them, so each die's deltas stay in
@@ -224,7 +223,7 @@ Master port order
   walk counts as being at row p + 1 from the cycle in which it reads row p,
   since the row's words are captured by then. At most one chunk waits between
   its last merge and its launch, and at most one launched chunk waits for the
-  assembler at two lanes, two above.
+  assembler.
 
 Early launch and merge fence
   Above two lanes a chunk does not wait for its last merge. Its state flits
@@ -294,8 +293,8 @@ Delta count at an early launch
   The chunk is offered to the assembler only once its counts are fixed, so
   each header carries exactly the number of deltas that follow it. Until
   then its walks read ahead into their delta buffers as far as these have
-  room. A later chunk launches only once this one's counts are fixed (see
-  Second launched chunk), and so after its merge has written.
+  room. As only one launched chunk waits for the assembler, a later chunk
+  launches only after this one is taken, and so after its merge has written.
   A later chunk is therefore fenced only by its own merge. A launch in the
   cycle after a write takes that write's flag from the recent-write
   register, as a normal launch does: it holds the row of the previous
@@ -320,28 +319,7 @@ Delta count at an early launch
   that sets the pace. Each engine's position moves as if it had read the row
   itself.
 
-  Second launched chunk. Above two lanes a chunk may launch while the chunk
-  ahead still waits for the assembler, once that chunk's counts are fixed
-  (from the cycle after its merge's write, or at once when it launched
-  without a fence). The two launched chunks keep their masks, full bits and
-  counts in launch order, and the assembler takes them in that order. The
-  second launch still waits for the engines of its destinations to be free,
-  so each engine walks the chunks in order and each die's deltas queue in
-  chunk order in its buffer. Its counts are taken at its own launch, when no
-  merge of an earlier chunk is pending, so it can be fenced only by its own
-  merge, and the count rule above holds for it unchanged. No third chunk
-  launches while two wait. An early launch, whether first or second, waits
-  until no fence is closed, so one fence row and one fence state serve: a
-  second chunk whose flit enters the stage in W + 1 of the first chunk's
-  merge launches early no sooner than W + 2, when the first chunk's fence
-  has opened. Its launch in W + 1 as a normal launch (without state flits,
-  or with its merges done) follows the rule for a launch after a merge
-  write above. A link drop removes the remote dies from both
-  launched chunks, and the next chunk for each remote die walks in full as
-  before.
-
-  The early launch, the shared walk read and the second launched chunk are
-  built only above two lanes,
+  The early launch and the shared walk read are built only above two lanes,
   as the second place of the delta buffer is. At two lanes the lanes leave 12 cycles a chunk and the
   frozen outline has about 130 um2 left.
 
@@ -395,6 +373,14 @@ Throughput
   It started late because the next chunk's launch waits about 3.2 cycles a
   chunk for engines still on the chunk before and 2.1 for the assembler to
   take that chunk. A buffer of four places gives 7.89 cycles at four lanes.
+  A second launched chunk, which would let a chunk launch while the one ahead
+  waits for the assembler once that one's counts are fixed, was specified,
+  read against the requirements and the plan (R8-1 to R8-8), built and
+  measured: 8.29 and 8.12 cycles, and 7.62 at four lanes with four places.
+  It is not kept, since its 0.1 cycle costs about half of the three-lane
+  outline's margin and tracker slack, and does not bring four lanes to 7.
+  What limits then is the walk rate: each engine takes two cycles a row on
+  its single-port shadow and walks its chunks in order.
   These figures hold for the workload's one state row per chunk. The master
   costs about 6 cycles for every row that a chunk writes, so a stream of two
   rows a chunk is bound by the master at about 12 cycles at any lane
@@ -633,7 +619,7 @@ make takes the grade as ``GRADE`` and builds it in ``build/GRADE``. Each grade
 has its own sign-off configuration in ``signoff/``, and its outline in
 ``flow/grades/GRADE.tcl`` is its only input to the layout scripts beside the
 netlist. The delta buffer's depth and ``EARLY_LAUNCH``, which builds the early launch,
-the shared walk read and the second launched chunk, are the only parts of
+and the shared walk read, are the only parts of
 the RTL set by the grade beyond the lanes, both from ``LANES`` in the
 package.
 

@@ -181,3 +181,47 @@ four-lane grade has no sign-off configuration yet, so its bench ran only
 through ``tests/inside/run.sh``. Not run: coverage, mutants and gate-level
 simulation of the sign-off, ``make bench-early`` (its checks are not in the
 tree yet), the pipeline model with the fence, and any layout.
+
+Second launched chunk (tried, not kept)
+---------------------------------------
+
+The counters left the assembler waiting 2.6 cycles a chunk for deltas at
+four lanes, with the next launch waiting for the assembler to take the chunk
+ahead. So we specified a second launched chunk (a chunk may launch while the
+chunk ahead still waits for the assembler, once that chunk's counts are
+fixed), had it read against the requirements and the plan (R8-1 to R8-8),
+and built it on branch ``rtl-second`` above two lanes: a second place of
+mask, full bits and counts, a copy of the ownership result once the first
+chunk's counts are fixed, and the fence merge's increase added to the newest
+place.
+
+=====================================  =======  =======  =======
+Step (workload, seed 1)                LANES 2  LANES 3  LANES 4
+=====================================  =======  =======  =======
+early launch and shared read (kept)    12.00    8.40     8.23
+second launched chunk                  12.00    8.29     8.12
+and four buffer places at four lanes   12.00    8.29     7.62
+=====================================  =======  =======  =======
+
+Its counters at four lanes: the assembler still waits 2.4 cycles a chunk for
+deltas, and in those waits the engine behind the waiting queue is reading or
+comparing (1.9). A launch waits 3.9 cycles a chunk for engines still on the
+chunk before, and with two buffer places those walks are held by a full
+buffer 1.6 times a chunk. With four places that hold goes (0.1), and what is
+left is the walk rate: each engine takes two cycles a row on its single-port
+shadow and walks its chunks in order.
+
+We did not keep it. It gains 0.1 cycle at three and four lanes. In synthesis
+it adds 125.9 um2 at three lanes, about half of that outline's margin (about
+54.4% starting utilization against 54.2%), and the launch logic into the
+launched counts and, through ``own_ready``, into the ingress bank counters
+came out 60 and 28 ps short before repair. The pipeline model holds one
+launched chunk, and even with four places four lanes stay 0.6 cycles above
+7. Its benches passed (``tests/inside``, ``tests/extra`` and the planted
+faults at 2, 3 and 4 lanes), and the two-lane netlist stayed byte for byte
+the same.
+
+The old merge rule's planted fault no longer applied after the early launch
+(its hunk on the pending flag predates it). It is rewritten for this
+tracker with the same fault: only a launching walk holds a merge back, and
+chunks with their merges done are counted.
