@@ -47,6 +47,13 @@ foreach port {core_clk d2d_clk} {
   # macro branches do not expect, so each mux stays one cell.
   set_dont_touch [get_cells [$mux getName]]
 }
+
+# The muxes moved after placement's repair, so the static nets into them
+# (scan_mode on B1, scan_clk on B2) now run to the die's edge from whatever
+# buffer that repair left. A BUFx2 on scan_mode drove 174 um to the d2d mux
+# and broke the slew limit there, so the nets are repaired again here.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # The muxes and their select inverters stay where they now stand. Left
