@@ -421,8 +421,10 @@ Findings
        margin no smaller than any spread still seen, before the four-lane
        outline is fixed.
      - ``make check-clock`` on each grade, the layouts that gave the extremes
-       rebuilt after the fix, and the segment budget against the measured
-       tree in the closure record.
+       rebuilt after the fix (both 328.6 ps), and the segment budget against
+       the measured tree (:doc:`/runs/014_clock_tree`). The cause was the
+       macro branches' taps on the register tree's trunk, moved after
+       routing.
    * - DR-21
      - A four-lane sign-off at about 36 GB peak on a 47 GB machine without
        swap is killed, and a check that cannot run fails, so the release has
@@ -449,9 +451,9 @@ Findings
      - Only a select follows the port: the counts are worked out ahead for
        both values of the ready and chosen by it. Any other input port with
        more than a few levels after it is treated the same way.
-     - The equivalence of each grade's netlist with the RTL and the locked
-       bench, and the ports' worst paths before and after in the closure
-       record.
+     - The equivalence of each grade's netlist with the RTL, the old and new
+       units proved equal, the locked bench, and each input port's depth and
+       slack before and after (:doc:`/runs/017_port_paths`).
    * - R6-3
      - The views' input checks are raised by a script, so for the raised
        ports the views check shows only that the raise was read back.
@@ -467,9 +469,10 @@ Findings
        squares across the macros on a diagonal, which the two-lane picture
        does not.
      - low
-     - Whether they are tiles of the drawing or objects of the layout is
-       found, and every grade's picture shows the same layers in the same
-       way.
+     - They are the viewer's placement-blockage hatch, which at the
+       three-lane drawing scale came out as solid squares over the keep-out
+       and the macros; the layout has no object there. The picture hides that
+       hatch and draws every grade at 0.125 um a pixel.
      - ``make picture`` for every grade.
    * - R7-1
      - A fenced walk told to search again from the fence row skips its own

@@ -656,6 +656,19 @@ Three-lane outline
   grade's outline stays as frozen, and its netlist now starts at 54.21% by
   the floorplan check.
 
+Four-lane outline
+  The four-lane netlist at its freeze (the early launch and the input-port
+  selects in) has 11,123.8 um2 of cells, which with the same macros gives
+  52,377 um2 of core at 54%. At 1.4:1, snapped to 716 rows and 5,018 sites,
+  the core is 270.972 x 193.320 um and the die 273.132 x 195.480 um
+  (53,392 um2), at 53.99% by the floorplan check. The keep-out is a quarter
+  of the core's width by a third of its height, snapped up to sites and
+  rows, at the north-east corner, as in the other grades. The north band
+  still fits west of it, so the fourth lane again widens the middle band.
+  These numbers are fixed in ``flow/grades/wimberley_drr_lanes4.tcl``, and
+  the two other outlines stay as frozen: their netlists now start at 54.27%
+  (two lanes) and 54.21% (three lanes).
+
 =============  ============================================  ====================================================
 Region         Place                                         Contents
 =============  ============================================  ====================================================
