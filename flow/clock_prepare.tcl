@@ -48,12 +48,26 @@ foreach port {core_clk d2d_clk} {
   set_dont_touch [get_cells [$mux getName]]
 }
 
-# The muxes moved after placement's repair, so the static nets into them
-# (scan_mode on B1, scan_clk on B2) now run to the die's edge from whatever
-# buffer that repair left. A BUFx2 on scan_mode drove 174 um to the d2d mux
-# and broke the slew limit there, so the nets are repaired again here.
+# The muxes moved after placement's repair, so the scan_mode net into them
+# (B1) now runs to the die's edge from whatever buffer that repair left. A
+# BUFx2 drove 174 um to the d2d mux and broke the slew limit there, so the
+# nets are repaired again here. The clock nets at the muxes are held, since
+# a scan_clk rebuffered here moved the d2d tree against the core tree in
+# shift mode and broke the d2d outputs' hold.
+set held_nets {}
+foreach domain {core d2d} {
+  foreach pin_name {A2 B2 Y} {
+    lappend held_nets [[[clock_mux $domain] findITerm $pin_name] getNet]
+  }
+}
+foreach net [lsort -unique $held_nets] {
+  set_dont_touch [get_nets [$net getName]]
+}
 estimate_parasitics -placement
 repair_design
+foreach net [lsort -unique $held_nets] {
+  unset_dont_touch [get_nets [$net getName]]
+}
 detailed_placement
 
 # The muxes and their select inverters stay where they now stand. Left

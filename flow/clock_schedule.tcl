@@ -17,7 +17,7 @@ set ::chain_step 12.0
 # Branches to the far band cross most of the die from the macro root, so
 # their repeaters are strong and far apart, and their tap buffer drives the
 # first stretch as strongly.
-set ::repeater_reach 80.0
+set ::repeater_reach 120.0
 set ::repeater_buffer BUFx24_ASAP7_75t_SL
 set ::tap_buffer BUFx4_ASAP7_75t_SL
 set ::long_tap_buffer BUFx16f_ASAP7_75t_SL

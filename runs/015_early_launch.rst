@@ -190,7 +190,7 @@ four lanes, with the next launch waiting for the assembler to take the chunk
 ahead. So we specified a second launched chunk (a chunk may launch while the
 chunk ahead still waits for the assembler, once that chunk's counts are
 fixed), had it read against the requirements and the plan (R8-1 to R8-8),
-and built it on branch ``rtl-second`` above two lanes: a second place of
+and built it above two lanes (not merged): a second place of
 mask, full bits and counts, a copy of the ownership result once the first
 chunk's counts are fixed, and the fence merge's increase added to the newest
 place.
