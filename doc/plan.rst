@@ -486,7 +486,7 @@ disconnected, and each macro is then hung on the tree at the arrival that the
 schedule gives. The clock mux drives only two buffers beside it: the register
 tree's root and a root for the macro branches. Each branch starts at a tap
 buffer on the macro root's net, never on the register tree, and runs through
-delay buffers and repeaters (BUFx24, at most 80 um apart) to a buffer beside
+delay buffers and repeaters (BUFx24, at most 120 um apart) to a buffer beside
 its macro. After routing the branches are trimmed again on extracted
 parasitics, by their delay chains and the cells of their first and last
 buffers, so the register tree is never edited after it is built.
@@ -576,26 +576,33 @@ two lanes and 41 ps at three for the figures in the next table, against
 32.1 and 35.6 ps measured, and 46 ps for release 1.1's three-lane tree,
 which measured 40.9 ps.
 
-==============================  ==================  ==================
-Clock check at SS               Two lanes           Three lanes
-==============================  ==================  ==================
-mean arrival                    261.3 ps            276.2 ps
-latest register (insertion)     293.4 ps            311.8 ps
-tail                            32.1 ps             35.6 ps
-skew outside the schedule       22.7 ps             29.1 ps
-==============================  ==================  ==================
+==============================  ==========  ==========  ==========  ==========  ==========
+Clock check at SS               Two lanes   Three       Two lanes   Three       Four lanes
+                                (clock-4)   lanes       (49b5f7e)   lanes       (49b5f7e)
+                                            (clock-4)               (49b5f7e)
+==============================  ==========  ==========  ==========  ==========  ==========
+mean arrival                    261.3 ps    276.2 ps    258.6 ps    264.5 ps    263.9 ps
+latest register (insertion)     293.4 ps    311.8 ps    291.6 ps    301.1 ps    302.5 ps
+tail                            32.1 ps     35.6 ps     33.0 ps     36.6 ps     38.6 ps
+bound on the tail               36 ps       41 ps       35 ps       40 ps       40 ps
+skew outside the schedule       22.7 ps     29.1 ps     21.0 ps     29.2 ps     29.1 ps
+==============================  ==========  ==========  ==========  ==========  ==========
 
-These are the layouts of run clock-4 in the table of runs. Release 1.1 gave
-324.8 and 341.1 ps, with tails of 34 and 41 ps. Before that run the clock
-mux was the kit's RVT cell (52 ps at three lanes), and the macro branches
-took taps on the register tree's trunk, whose load then changed with every
-branch edit after routing.
+The first two columns are the layouts of run clock-4 in the table of runs,
+on the release 1.1 RTL. The last three are the layouts of commit 49b5f7e,
+with the early launch, the input-port selects and the far branches'
+repeaters 120 um apart, on which the record runs were made. Release 1.1 gave
+324.8 and 341.1 ps, with tails of 34 and 41 ps. Before run clock-4 the
+clock mux was the kit's RVT cell (52 ps at three lanes), and the macro
+branches took taps on the register tree's trunk, whose load then changed
+with every branch edit after routing.
 
 A four-lane die of 274 x 196 um keeps the pin at x = 86 um, so D = 384 um,
 9 um more than at three lanes. The formula gives 311 ps for its farthest
 register and, with the three-lane grade's 8 ps to the latest, about 319 ps
 of insertion at SS, 16 ps under the aim, if its gated groups stay as they
-are. A new clock gate with more than about 90 registers, or a gated group
+are. Its layout measured 302.5 ps, with the three-lane grade at 301.1 ps on
+the same RTL, so the formula holds as a bound with about 15 ps to spare. A new clock gate with more than about 90 registers, or a gated group
 spread over more than 70 um, adds a buffer level (25 to 35 ps) to the leaf
 cluster, and is the change to watch in the RTL.
 
@@ -612,7 +619,7 @@ Grade                       LANES  Design description                     Throug
 ==========================  =====  =====================================  ==================  ====================
 ``wimberley_drr``           2      ``design.json``                        13 cycles a chunk   262.602 x 187.920 um
 ``wimberley_drr_lanes3``    3      ``designs/wimberley_drr_lanes3.json``  9 cycles a chunk    268.758 x 192.240 um
-``wimberley_drr_lanes4``    4      ``designs/wimberley_drr_lanes4.json``  7 cycles a chunk    272.322 x 195.480 um
+``wimberley_drr_lanes4``    4      ``designs/wimberley_drr_lanes4.json``  7 cycles a chunk    273.132 x 195.480 um
 ==========================  =====  =====================================  ==================  ====================
 
 make takes the grade as ``GRADE`` and builds it in ``build/GRADE``. Each grade
