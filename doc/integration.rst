@@ -2,54 +2,59 @@ Integration notes
 =================
 
 Wimberley-DRR comes to the die top as a flat hard block, ``wimberley_drr``,
-of 262.602 x 187.92 um with a keep-out at its north-east corner. One instance
+of 262.602 x 187.92 um in its two-lane grade, with a keep-out at its north-east corner. One instance
 sits on each die. The front end feeds it from the west, the local die's
 receiver takes its output on the south, and the die-to-die adapter at the die
 edge connects on the east. This page gives what the top must provide and what
 it must not do. What the ports carry is specified in :doc:`interface`, and
 :doc:`plan` derives the sizes and margins.
 
-The block comes in two grades from one RTL, which a die top takes one at a
-time, since both keep the module name ``wimberley_drr``. The Grades section
-gives what differs, from the release 1.1 runs (commits 7bd275c and 82ba4fd,
-clean checkouts with the same layouts, ``runs/011_release.rst`` and
-``runs/013_release.rst``). The tables after it describe the
+The block comes in three grades from one RTL, which a die top takes one at
+a time, since all keep the module name ``wimberley_drr``. The Grades section
+gives what differs, from the record runs of release 1.2 (layouts of commit
+49b5f7e, ``runs/018_closure.rst``). The tables after it describe the
 two-lane grade as the closure run of release 1.0 (commit c478ab6) measured
-it. Its outline, pins, straps, modes, resets and chains are unchanged in
-release 1.1, and where a figure moved, the Grades section gives the new one.
-The README gives the sign-off status.
+it. Its outline, pins, straps, modes, resets and chains are unchanged since,
+and where a figure moved, the Grades section gives the new one. The README
+gives the sign-off status: the four-lane grade is not signed off, as its
+throughput goal is open.
 
 Grades
 ------
 
-==============================  ===========================  ===========================
-Item                            ``wimberley_drr``            ``wimberley_drr_lanes3``
-==============================  ===========================  ===========================
-Lanes, throughput (workload)    2, one chunk per 12.0        3, one chunk per 8.84
-                                cycles                       cycles
-Outline                         262.602 x 187.920 um,        268.758 x 192.240 um,
-                                49,348 um2                   51,666 um2
-Core                            260.442 x 185.760 um         266.598 x 190.080 um
-Keep-out                        from (196.398, 124.605)      from (200.988, 127.575)
-                                to the north-east corner     to the north-east corner
-LEF                             one macro ``wimberley_drr``  the same name, its own
-                                of the outline above         outline, pins placed by
-                                                             the same script
-Mean arrival at the port        292.6 / 222.1 / 184.2 ps     300.9 / 228.0 / 189.2 ps
+==============================  ========================  ========================  ========================
+Item                            ``wimberley_drr``         ``wimberley_drr_lanes3``  ``wimberley_drr_lanes4``
+==============================  ========================  ========================  ========================
+Lanes, throughput (workload)    2, one chunk per 12.0     3, one chunk per 8.40     4, one chunk per 8.23
+                                cycles                    cycles                    cycles
+Early launch, shared walk       no                        yes                       yes
+read
+Outline                         262.602 x 187.920 um,     268.758 x 192.240 um,     273.132 x 195.480 um,
+                                49,348 um2                51,666 um2                53,392 um2
+Core                            260.442 x 185.760 um      266.598 x 190.080 um      270.972 x 193.320 um
+Keep-out                        from (196.398, 124.605)   from (200.988, 127.575)   from (204.282, 129.735)
+                                to the north-east corner  to the north-east corner  to the north-east corner
+LEF                             one macro                 the same name, its own    the same name, its own
+                                ``wimberley_drr`` of the  outline, pins placed by   outline, pins placed by
+                                outline above             the same script           the same script
+Mean arrival at the port        262.8 / 203.8 / 172.5 ps  266.3 / 204.8 / 172.0 ps  267.4 / 207.0 / 174.7 ps
 registers, core_clk SS/TT/FF
-Mean arrival, scan_clk          419.5 / 320.7 / 265.3 ps     415.5 / 316.2 / 261.2 ps
+Mean arrival, scan_clk          368.8 / 284.9 / 240.0 ps  444.3 / 328.6 / 266.3 ps  387.1 / 300.2 / 253.4 ps
 SS/TT/FF
-Shift slack, hold SS/TT/FF      +29.1 / +18.7 / +10.2 ps     +32.0 / +19.3 / +10.5 ps
-Liberty area, leakage at SS     49,348 um2, 1.86 mW          51,666 um2, 1.78 mW
-Power on the workload, TT       118.8 mW                     122.0 mW
-IR drop (worst rail)            1.29%, 9.02 mV               1.32%, 9.26 mV
-Scan chains                     31 of 530 to 531 flops,      31 of 573 to 574 flops,
-                                d2d chain of 367             d2d chain of 367
-==============================  ===========================  ===========================
+Shift slack, hold SS/TT/FF      +28.5 / +18.6 / +10.5 ps  +25.4 / +16.7 / +10.6 ps  +28.3 / +19.5 / +10.9 ps
+Liberty area, leakage at SS     49,348 um2, 1.75 mW       51,666 um2, 1.89 mW       53,392 um2, 1.88 mW
+Power on the workload, TT       118.9 mW                  123.4 mW                  124.1 mW
+IR drop (worst rail)            1.29%, 9.02 mV            1.57%, 10.97 mV           1.84%, 12.90 mV
+Scan chains                     31 of 530 to 531 flops,   31 of 574 flops, d2d      31 of 598 to 599 flops,
+                                d2d chain of 367          chain of 367              d2d chain of 367
+==============================  ========================  ========================  ========================
 
-The three-lane grade's M7 straps keep the pitch of 10.8 um and stop below its
-own keep-out; its feed points for the IR analysis are in
-``signoff/wimberley_drr_lanes3.sources.toml``.
+Each grade's M7 straps keep the pitch of 10.8 um and stop below its own
+keep-out; its feed points for the IR analysis are in
+``signoff/GRADE.sources.toml``. The port timing of the views changed with
+release 1.2: loc_ready and loc_token now reach only a select, so their setup
+in the Liberty views is the block's own, with no raise beyond 0.01 ps of
+rounding (``runs/018_closure.rst``).
 
 Clocks
 ------
@@ -447,7 +452,7 @@ IR drop, VDD / VSS           1.29% /      TT
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block to ``build/views``, and
+``make views`` writes the views of the routed block to ``build/GRADE/views``, and
 ``make check-views`` checks them. The check requires the ports to agree across
 the LEF, the Liberty views, the netlists and the SPEF, reads the LEF into the
 router, and holds the Liberty port setup, hold and clock-to-output at SS and
@@ -464,7 +469,10 @@ in ``build/GRADE/views/logs/raise_MODE_CORNER.log`` lists each raise). On the
 release 1.1 layouts this raised those two inputs' setup by up to 11.7 ps at
 SS and 6.3 ps at FF; every other raise was 0.01 ps, the rounding of the
 model's two decimals
-(``runs/012_views.rst``).
+(``runs/012_views.rst``). Since release 1.2 only a select follows those two
+ports, and on its layouts every raise is 0.01 ps of rounding, on cmd_data,
+cmd_valid and scan_in (``runs/018_closure.rst``). The raise stays in the
+view script as a guarded step that lists every table it raises.
 
 .. list-table::
    :header-rows: 1

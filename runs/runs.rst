@@ -361,3 +361,36 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - not read
      - :doc:`017_port_paths`
+   * - closure-1
+     - f6678a6, three grades
+     - routed; electrical failed at three lanes (d2d mux slew 0.364 ns)
+     - 81,026 (three lanes)
+     - 51,666 (die)
+     - +72.7 (three lanes, sign-off)
+     - 0
+     - +10.3 func (sign-off)
+     - not read
+     - 0
+     - :doc:`018_closure`
+   * - closure-2
+     - 12e3fec, three grades
+     - routed; shift output hold -13.4 ps at three lanes, queue 3 branch 17 ps off plan at two
+     - not read
+     - not read
+     - +48.1 (three lanes)
+     - 0
+     - -13.4 shift SS (three lanes)
+     - not read
+     - 0
+     - :doc:`018_closure`
+   * - record-1.2
+     - 49b5f7e scripts (75c78ec), three grades
+     - routed, GDS, views, whole sign-off with --record: PASS / PASS / OPEN (four-lane goal)
+     - 71,648 / 81,026 / 86,856
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.0 / +58.8 (sign-off, func SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 func FF (sign-off)
+     - not read
+     - 0
+     - :doc:`018_closure`
