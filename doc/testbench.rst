@@ -92,6 +92,15 @@ cmd_ready first rises after each core reset, that is once the shadows are
 cleared. Each run prints how many shadow writes it judged, and fails when the
 probes find fewer than four shadows or judge no write at all.
 
+Above two lanes a third probe, bound to ``state_tracker``, judges the shared
+walk read of the plan (State tracker): in every cycle that the master's port
+serves a walk read, each engine that asks for the granted row must be granted
+too, or the run fails with ``ERROR shared read``. A missed share costs only a
+cycle and changes no flit, so the bench alone cannot see it; sign-off's
+mutant check left such a mutant alive at three and four lanes. The run prints
+how many grants it judged. A flat netlist has no ``state_tracker``, so
+nothing is bound there.
+
 The ingress SRAM's port is checked against the arbitration rule of the plan
 (doc/plan.rst, Operation). A second probe is bound to ``cmd_ingress`` and
 samples its requests (write_request, st_request, dr_request) and grants

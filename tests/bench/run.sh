@@ -26,9 +26,10 @@ faults=(
   "read_turn_held|+test=workload +seed=1|ERROR ingress SRAM: read granted while a write and a read waited, after a read"
 )
 
-# The merge fence is built above two lanes only.
+# The merge fence and the shared walk read are built above two lanes only.
 if [[ " $defines " =~ WDRR_LANES=([0-9]+) ]] && ((BASH_REMATCH[1] > 2)); then
   faults+=("fence_one_cycle_early|+test=workload +seed=1|ERROR die 1 chunk 17: delta 0 for row 100")
+  faults+=("shared_read_missed|+test=workload +seed=1|ERROR shared read: engine 2 asks for row")
 fi
 
 # A patch's bench is built once and serves each of its entries. The runs are

@@ -36,7 +36,7 @@ for plusargs in "${runs[@]}"; do
   log=$work/run$number.log
   timeout 120 "$work/obj/bench" $plusargs +inside > "$log" 2>&1
   if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" "$log"; then
-    echo "$plusargs: pass ($(grep -h 'shadow writes judged\|ingress contention judged' "$log" | tr '\n' ' '))"
+    echo "$plusargs: pass ($(grep -h 'shadow writes judged\|ingress contention judged\|shared reads judged' "$log" | tr '\n' ' '))"
   else
     echo "FAIL: $plusargs, see $log"
     status=1

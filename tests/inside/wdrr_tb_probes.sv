@@ -114,3 +114,54 @@ module wdrr_tb_ingress_probe (
   end
 
 endmodule
+
+// Shared walk read of the master port, bound into state_tracker. Above two
+// lanes every engine that asks for the granted row must take the same read.
+// A flat netlist has no such module, so nothing is bound there.
+bind state_tracker wdrr_tb_shared_read_probe u_shared_read_probe (
+  .clk            (clk),
+  .rst            (rst),
+  .engine_request (engine_request),
+  .engine_grant   (engine_grant),
+  .engine_row     (engine_row)
+);
+
+module wdrr_tb_shared_read_probe
+  import wdrr_pkg::EARLY_LAUNCH;
+(
+  input logic       clk,
+  input logic       rst,
+  input logic [3:0] engine_request,
+  input logic [3:0] engine_grant,
+  input logic [7:0] engine_row [4]
+);
+
+  int judged = 0;
+  int shared = 0;
+
+  always @(posedge clk) begin
+    if (EARLY_LAUNCH && rst === 1'b0 && engine_grant !== 4'b0000) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (engine_grant[j] === 1'b1 && engine_request[k] === 1'b1 && engine_row[k] === engine_row[j]) begin
+            judged++;
+            if (k != j) begin
+              shared++;
+            end
+            if (engine_grant[k] !== 1'b1) begin
+              wdrr_tb.fail($sformatf("shared read: engine %0d asks for row %0d, which engine %0d reads, and is not granted",
+                k, engine_row[k], j));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  final begin
+    if (EARLY_LAUNCH) begin
+      $display("- shared reads judged %0d, %0d of them by a second engine", judged, shared);
+    end
+  end
+
+endmodule
