@@ -434,7 +434,10 @@ Findings
        the four-lane sign-off's thread setting and its expected peak, well
        inside the free memory. ``make signoff`` runs one sign-off at a time,
        and the record and release runs stay separate.
-     - Peak memory of each grade's sign-off in the release record.
+     - Peak memory of each grade's sign-off: 23.9 GB for three lanes at
+       release 1.1 (:doc:`/runs/016_four_lane_first`), and 19.5, 22.5 and
+       23.5 GB for two, three and four lanes in the record runs of release
+       1.2 (:doc:`/runs/018_closure`).
    * - R6-1
      - The three-lane insertion has 8.9 ps to spare (341.1 ps against 350)
        and moves between layouts for a cause not found.
@@ -463,7 +466,9 @@ Findings
        by port. The raise stays a guarded step that reports every raise it
        writes.
      - ``make views`` and ``make check-views`` for every grade, with the
-       raise logs.
+       raise logs: on the release 1.2 layouts every raise is 0.01 ps of
+       rounding (cmd_data, cmd_valid, scan_in), none at loc_ready or
+       loc_token (:doc:`/runs/018_closure`).
    * - R6-4
      - The three-lane picture shows grey squares inside the keep-out and pale
        squares across the macros on a diagonal, which the two-lane picture
