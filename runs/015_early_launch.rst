@@ -180,7 +180,12 @@ Both end SIGNOFF PARTIAL, as ``--only`` leaves the other checks out. The
 four-lane grade has no sign-off configuration yet, so its bench ran only
 through ``tests/inside/run.sh``. Not run: coverage, mutants and gate-level
 simulation of the sign-off, ``make bench-early`` (its checks are not in the
-tree yet), the pipeline model with the fence, and any layout.
+tree yet), the pipeline model with the fence, and any layout. They were run
+later on this RTL: ``make bench-early`` passes at 2, 3 and 4 lanes with every
+scenario occurring at 3 and 4 (``tests/early/README.rst``), the pipeline
+model with the early launch and the shared read finds no error
+(``doc/models.rst``), and the record runs of the three grades are in
+:doc:`018_closure`.
 
 Second launched chunk (tried, not kept)
 ---------------------------------------
