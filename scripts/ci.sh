@@ -73,6 +73,19 @@ grade_make() {
   echo make --no-print-directory GRADE="$1"
 }
 
+# The checks of the placed design take the global placement, but the
+# four-lane grade's global placement spreads a few cells up to 11 um into the
+# keep-out, beyond the floorplan check's 2 um allowance for unlegalized
+# cells. Its checks take the detailed placement, which holds every cell to
+# the keep-out's edge.
+place_stage() {
+  if [[ $1 == wimberley_drr_lanes4 ]]; then
+    echo detail
+  else
+    echo global
+  fi
+}
+
 # The bench is compiled without optimization here, since one generated C++
 # file of the Verilator model takes three minutes at Verilator's default -Os
 # and half a minute at -O0, while its runs take seconds either way. The fault
@@ -91,7 +104,7 @@ done
 # placed design is written out as DEF and netlist.
 for grade in "${grades[@]}"; do
   if after "$grade.synthesis"; then
-    start "$grade.placement" 8 $(grade_make "$grade") PLACE_STAGE=global placed
+    start "$grade.placement" 8 $(grade_make "$grade") PLACE_STAGE=$(place_stage "$grade") placed
   else
     skip "$grade.placement" "$grade.synthesis"
   fi
@@ -117,7 +130,7 @@ check() {
   if [[ ! -v made[$grade] ]]; then
     made[$grade]=
     if after "$grade.placement"; then
-      for file in $($(grade_make "$grade") PLACE_STAGE=global -s ci-made); do
+      for file in $($(grade_make "$grade") PLACE_STAGE=$(place_stage "$grade") -s ci-made); do
         made[$grade]+=" -o $file"
       done
     else
@@ -127,7 +140,7 @@ check() {
   if [[ ${made[$grade]} == failed ]]; then
     skip "$grade.$name" "$grade.placement"
   else
-    start "$grade.$name" "$threads" $(grade_make "$grade") PLACE_STAGE=global ${made[$grade]} "$target"
+    start "$grade.$name" "$threads" $(grade_make "$grade") PLACE_STAGE=$(place_stage "$grade") ${made[$grade]} "$target"
   fi
 }
 
