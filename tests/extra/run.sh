@@ -1,5 +1,6 @@
 #!/bin/bash
-# DR-13, DR-14 and the link reset checks for one design description, in Verilator.
+# DR-13, DR-14, the link reset and the exponent compare checks for one design
+# description, in Verilator.
 # Usage: tests/extra/run.sh DESIGN WORK [faults]. Runs from the project's root.
 
 set -u
@@ -41,14 +42,15 @@ build() {
 
 verdict_line="extra bench"
 [ "$mode" = faults ] && verdict_line="extra bench faults"
-if ! build wdrr_tb "$work/bench" tb/models/*.sv $rtl_files tb/wdrr_tb.sv tests/extra/wdrr_dr13_probe.sv ||
+if ! build wdrr_tb "$work/bench" tb/models/*.sv $rtl_files tb/wdrr_tb.sv tests/extra/wdrr_dr13_probe.sv \
+      tests/extra/wdrr_exponent_probe.sv ||
     ! build wdrr_link_tb "$work/link" tb/models/*.sv $rtl_files tests/extra/wdrr_link_tb.sv; then
   echo "$verdict_line: fail"
   exit 1
 fi
 
 # One run; its verdict in the variable verdict (pass, fail or time-out). The
-# DR-13 probe prints its timing after the bench's last line.
+# DR-13 and exponent probes print after the bench's last line.
 run() {
   local binary=$1 log=$2
   shift 2
@@ -56,7 +58,7 @@ run() {
   local code=$?
   if [ $code -eq 124 ]; then
     verdict=time-out
-  elif [ "$(grep -v '^- \|^DR13 ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
+  elif [ "$(grep -v '^- \|^DR13 \|^EXPONENT ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' "$log"; then
     verdict=pass
   else
     verdict=fail
@@ -66,6 +68,50 @@ run() {
 bench=$work/bench/obj/wdrr_tb
 link=$work/link/obj/wdrr_link_tb
 status=0
+
+# Lanes whose inverted exponent compare lowered E of no z row in a run, from
+# the exponent probe's report. The z row reaches the output in every chunk of
+# the exponent case, so a lowered E there changes a header. A lane that ran no
+# step 1 or 2 of a center row is left out, since a compare there cannot
+# matter: at three lanes every row starts in lane 0. A run in which no lane
+# ran such a step, or a lane is missing from the report, counts as unreached.
+lanes=2
+if [[ " $defines " =~ WDRR_LANES=([0-9]+) ]]; then
+  lanes=${BASH_REMATCH[1]}
+fi
+center_steps() {
+  sed -n "s/^EXPONENT lane $2: \([0-9]*\) center-row steps 1 and 2, .*/\1/p" "$1"
+}
+z_rows() {
+  sed -n "s/^EXPONENT lane $2: .* rows 0 to 3: [0-9]* [0-9]* \([0-9]*\) [0-9]*$/\1/p" "$1"
+}
+stepping_lanes() {
+  local lane stepping=""
+  for ((lane = 0; lane < lanes; lane++)); do
+    [ "$(center_steps "$1" $lane)" = 0 ] || stepping="$stepping $lane"
+  done
+  echo "${stepping# }"
+}
+unreached_lanes() {
+  local missed="" lane count
+  for lane in $(stepping_lanes "$1"); do
+    count=$(z_rows "$1" $lane)
+    [ "${count:-0}" -gt 0 ] || missed="$missed $lane"
+  done
+  [ -n "$(stepping_lanes "$1")" ] || missed=" all"
+  echo "${missed# }"
+}
+# z rows per lane, "-" for a lane that ran no step 1 or 2 of a center row
+z_summary() {
+  local lane
+  for ((lane = 0; lane < lanes; lane++)); do
+    if [ "$(center_steps "$1" $lane)" = 0 ]; then
+      echo -n " -"
+    else
+      echo -n " $(z_rows "$1" $lane)"
+    fi
+  done
+}
 
 if [ "$mode" = faults ]; then
   faults=$work/faults
@@ -99,6 +145,18 @@ open(path, "w").write("\n".join(lines) + "\n")
       status=1
     fi
   done
+
+  # The exponent check on the testbench's workload case, whose matrix and
+  # boxes give no compare that bit 1 decides, must find every lane unreached.
+  log=$faults/exponent_unreached.log
+  run "$bench" "$log" +test=workload +seed=1 +exponent_report
+  missed=$(unreached_lanes "$log")
+  if [ $verdict = pass ] && [ -n "$missed" ] && [ "$missed" = "$(stepping_lanes "$log")" ]; then
+    echo "exponent_unreached: the check fails as it should: lanes $missed lower no z-row E"
+  else
+    echo "FAIL: exponent_unreached: $verdict, lanes '$missed' unreached, see $log"
+    status=1
+  fi
   echo "$verdict_line: $([ $status -eq 0 ] && echo pass || echo fail)"
   exit $status
 fi
@@ -135,6 +193,28 @@ else
   echo "DR-14 rising rows: ${verdict/pass/fail, no figure}, see $log"
   status=1
 fi
+
+# Exponent compares decided by bit 1: prompt handshakes, then random stalls
+# with two seeds. Each run must also lower E of a z row in every lane.
+notes=""
+result=pass
+for arguments in "+test=workload +seed=1 +die_id=0" "+test=random +seed=1 +die_id=2" "+test=random +seed=2 +die_id=3"; do
+  log=$work/exponent_$(echo "$arguments" | tr -d '+' | tr ' =' '_-').log
+  run "$bench" "$log" $arguments +cases=tests/extra/cases/exponent +exponent_report
+  missed=$(unreached_lanes "$log")
+  if [ $verdict = pass ] && [ -n "$missed" ]; then
+    verdict="fail, lanes $missed lower no z-row E"
+  fi
+  notes="$notes, $arguments: $verdict"
+  if [ "$verdict" != pass ]; then
+    result=fail
+    notes="$notes ($log)"
+  else
+    notes="$notes, z rows per lane$(z_summary "$log")"
+  fi
+done
+echo "exponent compares decided by bit 1: $result (${notes#, })"
+[ $result = pass ] || status=1
 
 # link resets, from a random start
 notes=""
