@@ -294,21 +294,24 @@ with ``BENCH FAIL`` and the line shown. ``make bench-faults`` first runs
 ``make bench-inside``, in which the unpatched RTL passes every entry, and then
 the patches in ``build/bench/faults``.
 
-===================  ================================================  ===================  =================================================
-Patch                Fault                                             Entry                Failing line
-===================  ================================================  ===================  =================================================
-old_merge_rule       merges wait only for walks already launched (or   merge_race, seed 8   ``ERROR merge race: die 1 drew chunk 2 of the
-                     launching), not for chunks not yet launched                            race with row 5 = c305035a...``
-shadow_write_held    write of shadow 0 held at 1, so the shadow is     merge_race, seed 8   ``ERROR shadow 0 (die 1) row 5 written with
-                     also written in each walk's read cycle                                 f5cb9aff..., which the row neither held at the
-                                                                                            die's chunk -1 nor took later``
-d2d_clock_or         A1 of the d2d clock mux's AND-OR cell held at 1,  clock_stop, seed 7   ``ERROR scan hold: d2d port moved with scan_clk
-                     so d2d_clk still reaches the domain in scan mode                       low (d2d_link_up 1 d2d_valid 1 d2d_dest 1)``
-prefer_draw_held     prefer_draw set again after a draw read, so       workload, seed 1     ``ERROR ingress SRAM: draw read granted while
-                     draw reads win every tie after the first read                          both streams waited, after a draw read``
-read_turn_held       last_was_write set after a read as well, so       workload, seed 1     ``ERROR ingress SRAM: read granted while a write
-                     reads win every tie with a write                                       and a read waited, after a read``
-===================  ================================================  ===================  =================================================
+======================  ================================================  ===================  =================================================
+Patch                   Fault                                             Entry                Failing line
+======================  ================================================  ===================  =================================================
+old_merge_rule          merges wait only for walks already launched (or   merge_race, seed 8   ``ERROR merge race: die 1 drew chunk 2 of the
+                        launching), not for chunks not yet launched                            race with row 5 = c305035a...``
+shadow_write_held       write of shadow 0 held at 1, so the shadow is     merge_race, seed 8   ``ERROR shadow 0 (die 1) row 5 written with
+                        also written in each walk's read cycle                                 f5cb9aff..., which the row neither held at the
+                                                                                               die's chunk -1 nor took later``
+d2d_clock_or            A1 of the d2d clock mux's AND-OR cell held at 1,  clock_stop, seed 7   ``ERROR scan hold: d2d port moved with scan_clk
+                        so d2d_clk still reaches the domain in scan mode                       low (d2d_link_up 1 d2d_valid 1 d2d_dest 1)``
+prefer_draw_held        prefer_draw set again after a draw read, so       workload, seed 1     ``ERROR ingress SRAM: draw read granted while
+                        draw reads win every tie after the first read                          both streams waited, after a draw read``
+read_turn_held          last_was_write set after a read as well, so       workload, seed 1     ``ERROR ingress SRAM: read granted while a write
+                        reads win every tie with a write                                       and a read waited, after a read``
+lane3_exponent_compare  lane 3 reads bit 1 of the pair exponent           workload, seed 1,    ``ERROR die 3 flit 0 differs from the model``
+                        inverted when it compares it with the incoming    exponent case
+                        E (four lanes only)
+======================  ================================================  ===================  =================================================
 
 With the probes in the bench itself, as first written, these patches were
 also run on every entry in Verilator. Under the old merge rule every entry
@@ -327,6 +330,11 @@ sign-off's mutant draw, which the bench did not kill before. The last patch
 shows the probe's write and read rule failing. The sign-off's bench may not
 reach inside the design and runs without the probes, so its mutant check kills
 mutant 29 (a port check) but still counts mutants 26 and 105 as survivors.
+``lane3_exponent_compare`` is the lane-3 exponent compare mutant of the
+four-lane grade. The twelve runs of the bench, without the probes, pass on it
+at four lanes, and the exponent case beside the bench fails on it. The
+sign-off's mutant check runs the bench alone, so it still counts that mutant
+as a survivor.
 
 What the bench does not check
 -----------------------------
@@ -361,10 +369,11 @@ What the bench does not check
 Checks beside the bench
 -----------------------
 
-Three checks run beside the twelve runs of the bench, in
-``tests/extra/run.sh``, on cases written by ``model/make_extra_cases.py``. Two
-of them use the bench as it stands with new case folders, and the third has a
-bench of its own. ``tests/extra/README.rst`` lists the cases and the runs.
+Four checks run beside the twelve runs of the bench, in
+``tests/extra/run.sh``, on cases written by ``model/make_extra_cases.py``.
+Three of them use the bench as it stands with new case folders, and the link
+check has a bench of its own. ``tests/extra/README.rst`` lists the cases and
+the runs.
 
 DR-13, a merge behind a walk that waits
   Chunk A goes to die 2 alone and owes it a walk of eleven rows, ten of them
@@ -417,6 +426,22 @@ Link resets
   with ``BENCH PASS`` or ``BENCH FAIL``. It runs for die_id 0 and 2 from a
   random start.
 
+Exponent compares
+  Each multiply-add lane keeps E, the largest exponent along a center row,
+  by comparing the incoming E with the larger exponent of its addend and
+  product. At four lanes the lane ring gives lane 3 mostly step 2 of the y
+  and w rows, whose E reaches the ports only where an edge lies within an
+  ulp of a supertile edge or the near plane, so a lane 3 whose compare read
+  bit 1 of the pair exponent inverted passed every run of the bench. The
+  exponent case has every center row compare two exponents one apart across
+  bit 1 in steps 1 and 2, with the x and y centers just inside a supertile's
+  low edge, zero z extents and, in one group, the near plane on the w row's
+  lower bound, so a lowered E changes a header. A probe on the lanes counts,
+  per lane, the rows whose E an inverted compare would lower, and the check
+  fails unless, in each run, every lane that runs steps 1 and 2 of center
+  rows lowers E of a z row. At three lanes every row starts in lane 0, so
+  lane 0 never runs them and its compare cannot change a flit.
+
 Results in Verilator, from ``tests/extra/run.sh`` for each design:
 
 ==================================  ===========================  ===========================
@@ -446,6 +471,8 @@ DR-13, workload, die_id 0       the model with C's row 70 applied before     ``E
 DR-14                           one bit of a delta flit of die 1 flipped     ``ERROR die 1 flit 101 differs from the
                                                                              model``
 Link resets, die_id 0           the model without the link resets            ``ERROR die 3 flit 27 differs from the model``
+Exponent compares               the testbench's workload case, in which bit  every lane that runs steps 1 and 2 reported
+                                1 decides no compare                         unreached
 ==============================  ===========================================  ==============================================
 
 The DR-13 check is not run against a planted old merge rule, because the

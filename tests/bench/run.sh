@@ -32,6 +32,11 @@ if [[ " $defines " =~ WDRR_LANES=([0-9]+) ]] && ((BASH_REMATCH[1] > 2)); then
   faults+=("shared_read_missed|+test=workload +seed=1|ERROR shared read: engine 2 asks for row")
 fi
 
+# Lane 3 is built at four lanes only.
+if [[ " $defines " =~ WDRR_LANES=([0-9]+) ]] && ((BASH_REMATCH[1] > 3)); then
+  faults+=("lane3_exponent_compare|+test=workload +seed=1 +cases=tests/extra/cases/exponent|ERROR die 3 flit 0 differs from the model")
+fi
+
 # A patch's bench is built once and serves each of its entries. The runs are
 # short, so the C++ is compiled at -O0, which builds several times faster.
 declare -A built
