@@ -394,3 +394,14 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`018_closure`
+   * - release-1.2
+     - 6ecc572, three grades, clean checkout
+     - routed, GDS, views, whole sign-off with --release: PASS / PASS / FAIL on the four-lane goal (OPEN without the release bars)
+     - 71,648 / 81,026 / 86,856
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.0 / +58.8 (sign-off, func SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 func FF (sign-off)
+     - not read
+     - 0
+     - :doc:`019_release`
