@@ -88,3 +88,9 @@ macro_mw.fakeram7_64x256 = 6.0
 [[goal]]
 figure = "bench_chunk_cycles"
 max = 7.0
+
+# outline at the grade's freeze: 54% starting utilization of its frozen netlist
+# (273.132 x 195.480 um, 53,392 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 53400.0
