@@ -203,9 +203,35 @@ largest value of the row, or by less than 2^-126 where a result is flushed to
 zero, so g covers the whole rounding of the center (the specification gives
 the bound).
 
-The chunk is of the all class when any of the eight bounds is a NaN or an
-infinity, or when lo_3 is not greater than both 0 and the near-plane distance
-(a NaN near plane counts as failing). Its mask is then 1111.
+The bounds decide the chunk's class, in the order of this table. The first
+row that holds gives the outcome. Release 1.3 adds row 2, which culls a box
+that lies wholly behind the eye. Releases 1.0 to 1.2 have rows 1, 3 and 4
+only, so such a box is of the all class there.
+
+=====  ================================================  ===========================  =========
+Order  Condition                                         Outcome                      Releases
+=====  ================================================  ===========================  =========
+1      any of the eight bounds is a NaN or an infinity,  all class, mask 1111         all
+       or the near plane N is a NaN
+2      hi_3 is not greater than 0                        culled, mask empty           1.3
+3      lo_3 is not greater than both 0 and N             all class, mask 1111         all
+4      otherwise                                         projected, ownership test    all
+=====  ================================================  ===========================  =========
+
+hi_3 is not greater than 0 when its sign bit is set or its exponent field is
+0, so +0 and -0 are culled and 2^-126, the smallest positive normal value, is
+not. hi_3 is rounded up, so every point of a culled box has w at most 0 and no
+die can draw it in any mode. A w row whose inputs are subnormal reads them as
+zero (see the arithmetic rules above), so it gives hi_3 = +0 when its center
+and extent read as zero. N plays no part in the cull. It only chooses between
+rows 3 and 4, since with depth clamping or an oblique near plane a point with
+w between 0 and N can be visible, so a box with 0 < hi_3 and lo_3 below N
+stays of the all class.
+
+A culled chunk is handled exactly as a chunk whose mask is empty: it takes the
+next sequence number, nothing is sent to any die, its state writes take effect
+and set the dirty flags, so the next chunk to each die carries them as deltas,
+and it retires once every older chunk has retired.
 
 Screen projection
 -----------------
