@@ -475,3 +475,6 @@ model:
 throughput:
 	mkdir -p build/throughput
 	tests/throughput/run.sh build/throughput | tee build/throughput/summary.txt
+
+# release 1.3: the ECO on each grade's routed base
+include eco/layout.mk
