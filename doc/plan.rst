@@ -139,6 +139,16 @@ All dies
   whose bounds hold a NaN or an infinity, goes to all dies. So does every box
   under the zero matrix that the block holds after reset.
 
+Culled behind the eye (release 1.3)
+  From release 1.3 a box whose maximum w is not above 0 is culled: no point
+  of it lies inside the clip volume in any mode, so no die can draw it. The
+  class is decided in the order of the table in :doc:`interface`, so a NaN or
+  an infinity in any bound, or a NaN near plane, still sends the chunk to all
+  dies, and the near plane only chooses between the all class and projection.
+  A culled chunk is handled exactly as one whose mask is empty. Releases 1.0
+  to 1.2 send such a box to all dies. The section "Cull behind the eye, by
+  ECO" below gives how the change is made.
+
 Throughput
   A chunk takes 24 multiply-adds, so LANES lanes give one chunk per
   ceil(24 / LANES) cycles, 8 at 3 lanes. Each row is a chain of three
@@ -760,6 +770,117 @@ reason. Clock gates are kit ICG cells behind ``wdrr_clock_gate``, with the test
 enable on scan_en and the enable forced on during reset. They gate the
 configuration registers, the lanes' pipeline registers by valid, the dirty
 flags in groups of 32 and the FIFO entries.
+
+Cull behind the eye, by ECO (release 1.3)
+-----------------------------------------
+
+Release 1.2 is the frozen design. Its RTL, testbench, cases, constraints and
+layout scripts stay as they are, and make rebuilds each grade's routed
+database from them, checking that the routed DEF has the release's hash
+(``eco/base.sha256``) before anything else runs on it. The cull is one
+patch, ``eco/cull.patch``, to the RTL, the reference model, the testbench's
+cases and the tests beside the bench, which make applies to a copy of the
+project in ``build/eco1/src``. The layout change is an ECO on each grade's
+routed base (``flow/eco.tcl``, ``make eco GRADE=...``), and each ECO'd grade
+has its own sign-off configuration, ``signoff/GRADE-eco1.toml``, with the
+grade's limits, a ``[frozen]`` table and the ECO's own goals.
+
+Where the flag is formed and held
+  The w beat's hi_3 leaves the hi bound adder's output register and meets the
+  test (sign bit set or exponent field 0, with the near plane not a NaN and
+  both w bounds finite) in a few gates in front of the reciprocal's first tag
+  register. The test stays off the adders' internal paths, where the
+  three-lane grade's worst path ends. The other beats give the bit "this
+  beat's bounds are finite". The bit rides as a new top bit of the
+  reciprocal's tag (nine stages) and of the edge unit's tag (six stages), is
+  gathered over the beats like the all class (``cull_so_far``), held with the
+  chunk's y low edge (``chunk_cull``), and at the output register it clears
+  pj_all and pj_visible. The owner test then forms an empty mask, which the
+  tracker, issue and retire logic already handle. That is 17 new flops in
+  every grade, and two changed registers, pj_all and pj_visible. Placing the
+  bit at the top of each tag keeps every other tag bit's index, so every
+  other register keeps its name.
+
+How the ECO finds the change
+  Synthesis of the patched copy restructures logic far from the change, so
+  gate names and shapes are no guide. The ECO pairs registers by name and
+  gives every net of the routed base and of the new netlist a signature
+  from 256 random values on the register outputs, ports, memory outputs and
+  clock gates, through each cell's Liberty function
+  (``scripts/eco_cones.py``). A register whose input pins have other
+  signatures than in the base is changed, and one that the base lacks is
+  added if the changed logic reads it. The new logic in front of each changed
+  pin is copied, down to the nets whose signature the base already has,
+  which are reused. Signatures only show differences, so the sign-off
+  equivalence check of each ECO'd layout against the patched netlist is the
+  proof. On the three grades this finds 2 changed and 17 added registers and
+  25 to 27 new gates. Synthesis also keeps the sign bits of three extents in
+  the slots of the bounds transform (12 flops), which release 1.2's synthesis
+  dropped as loading what other bits load. The changed logic does not read
+  them, so the ECO leaves them out.
+
+Cells added, removed and moved
+  The gates in front of pj_all and pj_visible that nothing reads any more
+  are removed (one or two a grade). Every cell of the base is locked while
+  the new cells are legalized, so no cell of the base moves. The estimate
+  is about 45 cells of new logic, 12 cells a spare cluster and one spare flop
+  where a chain has room, and up to four hold buffers at each end whose
+  hold the new short shift and tag paths break. That is 600 to 700 cells
+  before the hold buffers and at most about 1,000 with them, and about 300
+  rerouted nets before the timing ECO's own. The goals in each ECO
+  configuration are at most 1,100 cells added, 10 removed, none moved and
+  1,000 nets rerouted.
+
+Scan chain places
+  Each new flop, the cull's and the spares', goes into the core chain with
+  room where it lengthens the shift wires least, between two neighbours of
+  that chain, its SE on the nearest scan_en leaf and its clock pin on the
+  nearest leaf of its own clock's tree (for a spare, of the ungated core_clk
+  tree). The chain list is rewritten. The cull's flops are stitched first.
+  A spare flop joins only where it adds at most one grid step (32.4 um) of
+  shift wire. Free places on the 31 core chains of release 1.2:
+
+  =====================  ===========  ==========  ===========  ===========
+  Grade                  Per chain    Total       Cull flops   Left
+  =====================  ===========  ==========  ===========  ===========
+  wimberley_drr          69 or 70     2,159       17           2,142
+  wimberley_drr_lanes3   26           806         17           789
+  wimberley_drr_lanes4   1 or 2       32          17           15
+  =====================  ===========  ==========  ===========  ===========
+
+  Two and three lanes get a spare flop in every cluster that has a chain
+  within reach. At four lanes only 15 places are left, so only 15 of the
+  clusters can hold a spare flop, and a later fix that needs a state bit
+  elsewhere has to find a flop by moving one onto a chain's place (there is
+  none free after the ECO) or by lengthening a chain past 600, which the
+  specification does not allow. The README lists this.
+
+Spare cells
+  A later metal-only fix is expected to need a decode change of a few gates
+  or one state bit. A cluster therefore holds two INVx1, a BUFx2, two NAND2x1,
+  two NOR2x1, an AOI21x1, an OAI21x1, an XOR2x1 and an AO22x1, which with one
+  of the inverters serves as the two-input mux that ASAP7 lacks, plus a
+  TIELOx1 that ties all their inputs low, and a spare SDFHx1 with its D tied
+  low where a chain has room. Outputs are left open, and the gates and ties
+  are dont_touch. Clusters stand on a square grid of 32.4 um (120 rows), so no
+  point of a free grid square is more than 22.9 um from one. A site that
+  falls in a macro (with a 2 um halo) or the keep-out moves to the nearest
+  free point within half a step, and any free point still more than 23 um
+  from a cluster gets one of its own. That gives 44 clusters at two lanes and
+  49 at three and four, with every free point of the core within 22.8 um of
+  one, inside the 25 um reach.
+
+Frozen keeps
+  The ``[frozen]`` table starts from the rebuilt base and keeps the ports,
+  the pin shapes and their order, the outline, the placement and the clock
+  tree. Its exceptions are the removed gates (placement) and the new flops,
+  the cull's and the spares', which are new sinks of the tree (clock_tree).
+  Nets and wires are not kept, since the ECO reroutes the nets it touches
+  and the timing ECO adds hold buffers.
+
+What an integrator sees
+  Nothing changes at the ports. Fewer chunks are of the all class, so fewer
+  flits cross the links for the same stream.
 
 Budgets measured by the project
 -------------------------------

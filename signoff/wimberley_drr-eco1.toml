@@ -8,9 +8,43 @@ name = "wimberley_drr-eco1"
 design = "build/eco1/designs/wimberley_drr.json"
 
 [vars]
-layout = "build/wimberley_drr/eco1/6_final.def"
+layout = "build/wimberley_drr/flow/results/asap7/wimberley_drr/eco1/6_final.def"
 
 [files]
 synth = "build/eco1/src/build/wimberley_drr/synth/wimberley_drr.v"
 def = "$layout"
-gds = "build/wimberley_drr/eco1/6_final.gds"
+gds = "build/wimberley_drr/flow/results/asap7/wimberley_drr/eco1/6_final.gds"
+
+
+# The start is the release 1.2 layout as make rebuilds it, checked against
+# the release's DEF hash (eco/base.sha256) before the ECO runs.
+[frozen]
+start = "build/wimberley_drr/flow/results/asap7/wimberley_drr/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  # placement: the gates in front of pj_all and pj_visible that the new logic replaces
+  "_078070_",
+  # clock_tree: the cull's new flops, each a new sink on its clock's nearest leaf
+  "u_project.chunk_cull*", "u_project.cull_so_far*", "u_project.u_edge.*tag*35*",
+  "u_project.u_reciprocal.g_stage*tag_held*67*",
+  # clock_tree: the spare flops, new sinks on the nearest core_clk leaf
+  "spare*_flop",
+]
+reason = "release 1.3 adds the cull behind the eye and spare cells by an ECO on the release 1.2 layout; the gates that the cull's logic replaces are removed, and its flops and the spare flops are new sinks of the clock tree"
+
+# the ECO's own targets, from the plan's estimate (Cull behind the eye, ECO)
+[[goal]]
+figure = "cells_added"
+max = 1100
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
