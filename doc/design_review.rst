@@ -10,7 +10,10 @@ read of the plan for the three-lane grade DR-13 to DR-17, a read of the
 new launch and hand-off R5-1 to R5-9, a read of the plan for the four-lane
 grade DR-18 to DR-21, a read of release 1.1 R6-1 to R6-4, and a read of the
 early launch and merge fence, with the requirements and the plan alone,
-R7-1 to R7-13, and a read of the second launched chunk R8-1 to R8-8. Each finding
+R7-1 to R7-13, and a read of the second launched chunk R8-1 to R8-8. The
+cull behind the eye of release 1.3 and its ECO plan were read for DR-22 to
+DR-25 and, with the requirements and the plan alone, for R9-4 to R9-9; R9-1
+to R9-3 are the release 1.2 points that the ECO must allow for. Each finding
 below has a
 failing case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`testbench`.
@@ -639,6 +642,102 @@ Findings
        model holds one launched chunk, which :doc:`models` states among what
        it leaves out.
      - ``make throughput``.
+   * - DR-22
+     - Culling at hi_3 below N drops visible draws: with N = 1 and depth
+       clamping, a box on screen with w from 0.4 to 0.6 is drawn with clamped
+       depth, and an oblique near plane fails alike.
+     - high
+     - The cull is hi_3 not greater than 0 only. N still only chooses
+       between projection and the all class.
+     - Cull case (``tests/cull``): boxes with w between 0 and N stay all
+       class.
+   * - DR-23
+     - Spare scan flops with tied inputs on no chain fail the scan checks,
+       and at four lanes the chains hold 598 or 599 flops, a few dozen
+       places in all, which the cull's own flops need first.
+     - high
+     - The plan gives the free places per chain, the cull's 17 flops take
+       them first, and spare flops are sized from what is left (15 at four
+       lanes), each stitched into the nearest chain with room.
+     - ``make eco-scan-shift`` and ``make eco-check-floorplan`` on every
+       ECO'd grade.
+   * - DR-24
+     - "hi_3 equal to N is not culled" contradicted the cull of hi_3 = +0
+       with N = +0, and a subnormal hi_3 cannot occur.
+     - medium
+     - The rule is the sign bit or a zero exponent field. The case uses w
+       rows with subnormal inputs instead.
+     - Cull case rows for +0, -0, 2^-126 and subnormal inputs; planted faults
+       ``cull_dropped``, ``cull_positive`` and ``cull_row_order``.
+   * - DR-25
+     - The four-lane ECO includes its grade's limits, so its workload figure
+       (8.23 against 7) fails, while the plan made it a hand-off view.
+     - low
+     - It goes on from its open base, with the goal listed under the ECO
+       configuration's name, and the README says it is not signed off.
+     - The four-lane ECO's sign-off ends OPEN on its goal alone.
+   * - R9-1
+     - The four-lane chains hold 598 or 599 flops, so every new flop needs a
+       place that the plan must find.
+     - high
+     - As DR-23. After the ECO every four-lane core chain but one holds 600
+       flops, which leaves a later fix no free place.
+     - ECO run record, chain lengths per grade.
+   * - R9-3
+     - The cull joins the three-lane grade's worst path, which ends in the hi
+       bound adder, and the four-lane grade's second worst, which starts at
+       the low adder's tag.
+     - medium
+     - The test reads the hi adder's output register and ends at the
+       reciprocal's first tag register, off both adders' internal paths.
+     - ECO run record: worst setup path through the new logic at SS.
+   * - R9-4
+     - The interface said a w row of zero inputs gives hi_3 = +0 and is
+       culled, but the guard makes hi_3 = 2^-123, so the chunk is of the all
+       class (as under the zero matrix after reset). A model written from
+       that sentence would cull chunks under the reset matrix.
+     - medium
+     - The sentence now gives both cases, with c = -H for +0.
+     - Cull case: zero and subnormal w rows, and an exact c = -H row.
+   * - R9-5
+     - "N plays no part in the cull" was wrong for a NaN N, which row 1 takes
+       first, and "lo_3 below N" left out lo_3 = N and N below 0.
+     - low
+     - Both sentences corrected.
+     - Cull case: N a NaN with hi_3 at most 0.
+   * - R9-6
+     - With four hold buffers at every end that the new flops make, the
+       cells and nets added could reach about 1,300 and 1,200, over the
+       first goals of 1,100 and 1,000.
+     - medium
+     - The goals take the worst case of the plan's estimate.
+     - The [frozen] figures of each ECO'd grade's sign-off.
+   * - R9-7
+     - The spare grid's 8 columns of 32.4 um cover 259.2 of the two-lane
+       core's 260.4 um, so an edge point can be 23.4 um from a cluster, more
+       than the stated 22.8 um.
+     - low
+     - The plan states the bound as measured on the ECO's 2 um grid of sample
+       points and the worst case between samples as 23.4 um, both inside
+       25 um.
+     - The ECO summary's farthest free point.
+   * - R9-8
+     - The patched netlist keeps 12 sign-bit flops of the extents that the
+       layout lacks, so an equivalence check that pairs registers by name has
+       12 reference registers without a partner.
+     - medium
+     - The changed logic reads none of them. Sign-off's equivalence check
+       lists them as having no partner and proves every register of the
+       layout against the patched netlist.
+     - ``equiv`` of each ECO'd grade's sign-off.
+   * - R9-9
+     - If the cull test read the near plane of the bank that is current, not
+       the chunk's own, a matrix packet behind a chunk would swap a NaN N for
+       a number and cull the chunk instead of sending it to every die.
+     - low
+     - The test reads N from the chunk's own bank, the same net as the
+       near-plane test of row 3. The interface says so.
+     - Review item; the RTL's near-plane mux.
 
 Smaller points
 --------------

@@ -221,12 +221,17 @@ Order  Condition                                         Outcome                
 hi_3 is not greater than 0 when its sign bit is set or its exponent field is
 0, so +0 and -0 are culled and 2^-126, the smallest positive normal value, is
 not. hi_3 is rounded up, so every point of a culled box has w at most 0 and no
-die can draw it in any mode. A w row whose inputs are subnormal reads them as
-zero (see the arithmetic rules above), so it gives hi_3 = +0 when its center
-and extent read as zero. N plays no part in the cull. It only chooses between
-rows 3 and 4, since with depth clamping or an oblique near plane a point with
-w between 0 and N can be visible, so a box with 0 < hi_3 and lo_3 below N
-stays of the all class.
+die can draw it in any mode. The guard keeps a w row of zeros out of the
+cull: with every input zero, or subnormal and so read as zero, c = +0 and
+g = 2^-123, so hi_3 = 2^-123 and lo_3 = -2^-123, and the chunk is of the all
+class by row 3, as every chunk is under the zero matrix after reset. hi_3 is
++0 when c = -H exactly (m[3][3] = -2^-123 with every other input zero, for
+example), and -0 when c + H is negative and smaller than 2^-126 in
+magnitude. Apart from a NaN, which row 1 takes, N plays no part in the cull.
+It only chooses between rows 3 and 4, since with depth clamping or an oblique
+near plane a point with w between 0 and N can be visible, so a box with
+0 < hi_3 and lo_3 not greater than both 0 and N stays of the all class. The
+N of these tests is the one of the matrix bank that the chunk uses.
 
 A culled chunk is handled exactly as a chunk whose mask is empty: it takes the
 next sequence number, nothing is sent to any die, its state writes take effect

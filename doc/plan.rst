@@ -787,8 +787,8 @@ grade's limits, a ``[frozen]`` table and the ECO's own goals.
 
 Where the flag is formed and held
   The w beat's hi_3 leaves the hi bound adder's output register and meets the
-  test (sign bit set or exponent field 0, with the near plane not a NaN and
-  both w bounds finite) in a few gates in front of the reciprocal's first tag
+  test (sign bit set or exponent field 0, with the near plane of the chunk's
+  own bank not a NaN and both w bounds finite) in a few gates in front of the reciprocal's first tag
   register. The test stays off the adders' internal paths, where the
   three-lane grade's worst path ends. The other beats give the bit "this
   beat's bounds are finite". The bit rides as a new top bit of the
@@ -817,7 +817,8 @@ How the ECO finds the change
   25 to 27 new gates. Synthesis also keeps the sign bits of three extents in
   the slots of the bounds transform (12 flops), which release 1.2's synthesis
   dropped as loading what other bits load. The changed logic does not read
-  them, so the ECO leaves them out.
+  them, so the ECO leaves them out, and the sign-off equivalence check lists
+  them as registers without a partner.
 
 Cells added, removed and moved
   The gates in front of pj_all and pj_visible that nothing reads any more
@@ -825,11 +826,13 @@ Cells added, removed and moved
   the new cells are legalized, so no cell of the base moves. The estimate
   is about 45 cells of new logic, 12 cells a spare cluster and one spare flop
   where a chain has room, and up to four hold buffers at each end whose
-  hold the new short shift and tag paths break. That is 600 to 700 cells
-  before the hold buffers and at most about 1,000 with them, and about 300
-  rerouted nets before the timing ECO's own. The goals in each ECO
-  configuration are at most 1,100 cells added, 10 removed, none moved and
-  1,000 nets rerouted.
+  hold the new short shift and tag paths break. Each new flop makes two such
+  shift ends (its own SI and its successor's) and the cull's tag adds 17 data
+  ends, so the worst case is about 150 ends and 600 buffers. That is 600 to
+  700 cells before the hold buffers and at most about 1,300 with them, and
+  about 350 rerouted nets before the timing ECO's own, at most about 1,200
+  with them. The goals in each ECO configuration are at most 1,300 cells
+  added, 10 removed, none moved and 1,200 nets rerouted.
 
 Scan chain places
   Each new flop, the cull's and the spares', goes into the core chain with
@@ -866,9 +869,12 @@ Spare cells
   point of a free grid square is more than 22.9 um from one. A site that
   falls in a macro (with a 2 um halo) or the keep-out moves to the nearest
   free point within half a step, and any free point still more than 23 um
-  from a cluster gets one of its own. That gives 44 clusters at two lanes and
-  49 at three and four, with every free point of the core within 22.8 um of
-  one, inside the 25 um reach.
+  from a cluster gets one of its own, judged on a grid of sample points 2 um
+  apart. That gives 44 clusters at two lanes and 49 at three and four, with
+  every sample point within 22.8 um of one. Between the samples, a point on
+  the two-lane core's west or east edge can be 23.4 um from a cluster, since
+  8 steps of 32.4 um cover 259.2 of its 260.4 um. Both lie inside the 25 um
+  reach.
 
 Frozen keeps
   The ``[frozen]`` table starts from the rebuilt base and keeps the ports,

@@ -3,8 +3,8 @@
 synthesized netlist of the same top.
 
 Registers pair up by name. Each net of both netlists gets a signature from
-random values on the registers' outputs, ports, memory outputs, clock gates
-and ties, through the cells' Liberty functions. A register of the new
+random values of many densities on the registers' outputs, ports, memory
+outputs, clock gates and ties, through the cells' Liberty functions. A register of the new
 netlist is changed when one of its input pins has another signature than in
 the old netlist, and added when the old netlist lacks it. The logic in front
 of every changed pin is written as a Tcl patch for the ECO script, down to
@@ -23,7 +23,9 @@ import sys
 
 INSTANCE = re.compile(r'^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*?)\)\s*;', re.S | re.M)
 PIN = re.compile(r'\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)')
-BITS = 256
+WORD = 64
+REPEATS = 4
+BITS = WORD * 13 * REPEATS
 ONES = (1 << BITS) - 1
 
 
@@ -106,7 +108,23 @@ class Netlist:
         return pin in self.functions.get(master, {})
 
     def leaf_value(self, key):
-        return random.Random(f'{self.seed}|{key}').getrandbits(BITS)
+        # Words of every density, from one bit in 128 set to one in 128
+        # clear, so that wide ANDs and ORs, such as an exponent field of all
+        # zeros or all ones, take both values.
+        source = random.Random(f'{self.seed}|{key}')
+        value = 0
+        for repeat in range(REPEATS):
+            for terms in range(1, 8):
+                word = source.getrandbits(WORD)
+                for _ in range(terms - 1):
+                    word &= source.getrandbits(WORD)
+                value = (value << WORD) | word
+                if terms > 1:
+                    word = source.getrandbits(WORD)
+                    for _ in range(terms - 1):
+                        word |= source.getrandbits(WORD)
+                    value = (value << WORD) | word
+        return value
 
     def value(self, net):
         """Signature of a net, found without recursion."""

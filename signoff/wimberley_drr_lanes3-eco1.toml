@@ -34,7 +34,7 @@ reason = "release 1.3 adds the cull behind the eye and spare cells by an ECO on 
 # the ECO's own targets, from the plan's estimate (Cull behind the eye, ECO)
 [[goal]]
 figure = "cells_added"
-max = 1100
+max = 1300
 
 [[goal]]
 figure = "cells_removed"
@@ -46,4 +46,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 1200
