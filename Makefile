@@ -438,7 +438,23 @@ layouts:
 	for grade in $(GRADES); do tail -3 build/layout_$$grade.log; done; \
 	exit $$status
 
+# Release 1.3 signs off the ECO'd grades. The bases are the release 1.2
+# layouts, whose routed DEFs each ECO checks against release 1.2's hashes;
+# signoff-base signs off the bases themselves.
 signoff: layouts
+	mkdir -p build; pids=(); \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory eco GRADE=$$grade > build/eco_$$grade.log 2>&1 & pids+=($$!); \
+	done; \
+	status=0; for pid in $${pids[@]}; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do tail -3 build/eco_$$grade.log; done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory eco-signoff-grade GRADE=$$grade || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-base
+signoff-base: layouts
 	status=0; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || status=1; \
@@ -476,5 +492,5 @@ throughput:
 	mkdir -p build/throughput
 	tests/throughput/run.sh build/throughput | tee build/throughput/summary.txt
 
-# release 1.3: the ECO on each grade's routed base
+# release 1.3: the patched copy and the ECO on each grade's routed base
 include eco/layout.mk

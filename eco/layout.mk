@@ -39,4 +39,62 @@ $(ECO_STAMP): $(STAMPS)/eco1.hash
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-eco: $(ECO_STAMP)
+
+# the patched netlist first, then the ECO on the base
+eco:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory $(ECO_STAMP)
+
+# hand-off views and the project's checks of the ECO'd layout
+ECO_VIEWS := $(BUILD)/views_eco1
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+ECO_CHAINS := $(ECO_RESULTS)/scan_chains.txt
+ECO_CONFIG := signoff/$(GRADE)-eco1.toml
+
+.PHONY: eco-check-views eco-check-floorplan eco-check-clock eco-scan-shift eco-budgets eco-picture \
+  eco-signoff-grade
+
+eco-views: $(ECO_STAMP)
+	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) VIEW_RESULTS=$(ECO_RESULTS) VIEW_LAYOUT=
+
+eco-check-views:
+	$(MAKE) --no-print-directory check-views VIEWS=$(ECO_VIEWS) VIEW_RESULTS=$(ECO_RESULTS)
+
+# The starting utilization still counts the base's synthesized netlist,
+# since the outline was sized from it.
+eco-check-floorplan: $(ECO_STAMP)
+	PLACE_STAGE=detail CHECK_OUTLINE=$(GRADE_OUTLINE) CHECK_DEF=$(ECO_DEF) CHECK_NETLIST=$(RESULTS)/1_2_yosys.v \
+	  CHECK_CONFIG=$(FLOW_CONFIG) CHECK_CHAINS=$(ECO_CHAINS) openroad -no_init -exit scripts/check_floorplan.tcl
+
+eco-check-clock: $(ECO_STAMP)
+	CHECK_DEF=$(ECO_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
+
+eco-scan-shift: $(ECO_STAMP)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) \
+	  SCAN_DIR=$(BUILD)/scan_eco1
+
+eco-budgets: $(ECO_STAMP)
+	$(MAKE) --no-print-directory budgets BUDGET_DEF=$(ECO_DEF) BUDGET_NETLIST=$(ECO_FINAL_NETLIST) \
+	  BUDGET_DIR=$(BUILD)/budgets_eco1
+
+# The spare clusters are marked, since at the picture's scale a cluster is
+# a few pixels.
+eco-picture: $(ECO_STAMP)
+	LAYOUT_DEF=$(ECO_DEF) LAYOUT_PICTURE=doc/layout$(patsubst wimberley_drr%,%,$(GRADE))_eco1.png \
+	  LAYOUT_MARKS='spare*_tie' QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture_eco1.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/picture_eco1.log; exit 1; }
+
+ECO_PROJECT_CHECKS := eco-check-floorplan eco-check-clock eco-check-views eco-beside eco-scan-shift eco-budgets
+
+eco-signoff-grade: eco eco-views
+	status=0; \
+	signoff run -j $(THREADS) $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	results=""; \
+	for check in $(ECO_PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; status=1; fi; \
+	  results="$$results$$check: $$result"$$'\n'; \
+	done; \
+	echo "project checks of $(GRADE)-eco1:"; echo -n "$$results"; \
+	exit $$status

@@ -41,8 +41,24 @@ set microns_per_pixel 0.125
 set large [file rootname $::env(LAYOUT_PICTURE)]_large.png
 save_image -area $area -resolution $microns_per_pixel {*}$hidden $large
 
+# Cells named by LAYOUT_MARKS, such as the spare clusters' ties, get a ring
+# each, since at the picture's scale a cluster is a few pixels.
+set marks {}
+if {[info exists ::env(LAYOUT_MARKS)]} {
+  set radius [expr {4.0 / $microns_per_pixel}]
+  foreach inst [$block getInsts] {
+    if {![string match $::env(LAYOUT_MARKS) [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2.0 / $dbu - [lindex $area 0]) / $microns_per_pixel}]
+    set y [expr {([lindex $area 3] - ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / $microns_per_pixel}]
+    lappend marks -draw [format "circle %.0f,%.0f %.0f,%.0f" $x $y [expr {$x + $radius}] $y]
+  }
+  puts "marked [expr {[llength $marks] / 2}] cells"
+  set marks [list -fill none -stroke yellow -strokewidth [expr {1.2 / $microns_per_pixel}] {*}$marks]
+}
+
 # The PNG is written without time stamps, so that an unchanged layout gives
 # an unchanged file.
-exec convert $large -resize 900x -colors 64 -define png:exclude-chunks=date,time \
+exec convert $large {*}$marks -resize 900x -colors 64 -define png:exclude-chunks=date,time \
   $::env(LAYOUT_PICTURE)
 file delete $large

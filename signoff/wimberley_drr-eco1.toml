@@ -3,7 +3,7 @@
 # (make eco GRADE=wimberley_drr)
 
 include = ["signoff/wimberley_drr.limits.toml", "signoff/wimberley_drr.sources.toml",
-  "signoff/wimberley_drr.common.toml"]
+  "signoff/wimberley_drr-eco1.common.toml"]
 name = "wimberley_drr-eco1"
 design = "build/eco1/designs/wimberley_drr.json"
 

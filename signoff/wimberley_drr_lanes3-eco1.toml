@@ -3,7 +3,7 @@
 # (make eco GRADE=wimberley_drr_lanes3)
 
 include = ["signoff/wimberley_drr_lanes3.limits.toml", "signoff/wimberley_drr_lanes3.sources.toml",
-  "signoff/wimberley_drr.common.toml"]
+  "signoff/wimberley_drr-eco1.common.toml"]
 name = "wimberley_drr_lanes3-eco1"
 design = "build/eco1/designs/wimberley_drr_lanes3.json"
 

@@ -3,7 +3,7 @@
 # (make eco GRADE=wimberley_drr_lanes4)
 
 include = ["signoff/wimberley_drr_lanes4.limits.toml", "signoff/wimberley_drr_lanes4.sources.toml",
-  "signoff/wimberley_drr.common.toml"]
+  "signoff/wimberley_drr-eco1.common.toml"]
 name = "wimberley_drr_lanes4-eco1"
 design = "build/eco1/designs/wimberley_drr_lanes4.json"
 
