@@ -232,17 +232,6 @@ module screen_project (
     end
   end
 
-  // Culled when hi_3 is not above 0, unless a bound is not finite or the
-  // near plane is a NaN. The w beat gives the test and the other beats clear
-  // it on a bound that is not finite.
-  logic bound_finite;
-  logic behind_eye;
-  logic bound_cull;
-
-  assign bound_finite = (low[30:23] != 8'hff) & (high[30:23] != 8'hff);
-  assign behind_eye = (high[31] | (high[30:23] == 8'd0)) & ~near_nan;
-  assign bound_cull = bound_finite & ((bound_beat != 2'd0) | behind_eye);
-
   // hi_3 and the near-plane test wait one cycle
   logic        w_high_clk;
   logic [14:0] w_high_divisor;
@@ -261,7 +250,6 @@ module screen_project (
 
   // reciprocals of lo_3 and hi_3, with each beat's bounds in the tag
   typedef struct packed {
-    logic        cull;
     logic [1:0]  beat;
     logic        all_class;
     logic [31:0] first;
@@ -275,7 +263,6 @@ module screen_project (
   logic [15:0] divisor;
 
   assign divide_in_tag.beat = bound_beat;
-  assign divide_in_tag.cull = bound_cull;
   assign divide_in_tag.all_class = bound_all;
   assign divide_in_tag.first = (bound_beat == 2'd0) ? {16'd0, low[30:23], high[30:23]} : low;
   assign divide_in_tag.second = high;
@@ -303,7 +290,6 @@ module screen_project (
   logic [7:0]  low_w_exponent;
   logic [7:0]  high_w_exponent;
   logic        all_so_far;
-  logic        cull_so_far;
   logic [31:0] x_high;
   logic [31:0] y_low;
   logic [31:0] y_high;
@@ -339,15 +325,13 @@ module screen_project (
     z_high <= divide_tag.second;
   end
 
-  // all class and cull over the w, x and y beats
+  // all class over the w, x and y beats
   always_ff @(posedge clk) begin
     if (advance && divide_valid) begin
       if (divide_tag.beat == 2'd0) begin
         all_so_far <= divide_tag.all_class;
-        cull_so_far <= divide_tag.cull;
       end else if (divide_tag.beat != 2'd3) begin
         all_so_far <= all_so_far | divide_tag.all_class;
-        cull_so_far <= cull_so_far & divide_tag.cull;
       end
     end
   end
@@ -363,7 +347,6 @@ module screen_project (
 
   // edge choice: each bound is divided by the w bound that moves it outward
   typedef struct packed {
-    logic        cull;
     logic [1:0]  edge_index;
     logic        all_class;
     logic [31:0] passenger;
@@ -385,7 +368,6 @@ module screen_project (
 
   always_comb begin
     edge_valid = z_seen | (divide_valid & (divide_tag.beat != 2'd0));
-    edge_in_tag.cull = cull_so_far;
     edge_in_tag.all_class = all_so_far;
     edge_in_tag.passenger = 32'd0;
     if (z_seen) begin
@@ -407,7 +389,6 @@ module screen_project (
         default: begin
           edge_value = y_low;
           edge_high = 1'b0;
-          edge_in_tag.cull = cull_so_far & divide_tag.cull;
           edge_in_tag.all_class = all_so_far | divide_tag.all_class;
           edge_in_tag.passenger = divide_tag.first;
         end
@@ -456,7 +437,6 @@ module screen_project (
   logic       y_first_inside;
   logic [31:0] z_low;
   logic       chunk_all;
-  logic       chunk_cull;
 
   for (genvar i = 0; i < 3; i++) begin : g_gather_gate
     wdrr_clock_gate u_gather_gate (
@@ -482,7 +462,6 @@ module screen_project (
     y_first_inside <= edge_inside;
     z_low <= edge_out_tag.passenger;
     chunk_all <= edge_out_tag.all_class;
-    chunk_cull <= edge_out_tag.cull;
   end
 
   // output register
@@ -512,14 +491,14 @@ module screen_project (
   always_ff @(posedge output_clk) begin
     pj_seq <= info_seq[info_read];
     pj_bank <= info_bank[info_read];
-    pj_all <= chunk_all & ~chunk_cull;
+    pj_all <= chunk_all;
     pj_z_lo <= z_low;
     pj_z_hi <= edge_out_tag.passenger;
     if (chunk_all) begin
-      pj_visible <= ~chunk_cull;
+      pj_visible <= 1'b1;
       pj_tiles <= '{y1: 4'd15, y0: 4'd0, x1: 4'd15, x0: 4'd0};
     end else begin
-      pj_visible <= ~chunk_cull & edge_inside & x_first_inside & x_last_inside & y_first_inside;
+      pj_visible <= edge_inside & x_first_inside & x_last_inside & y_first_inside;
       pj_tiles <= '{y1: edge_tile, y0: y_first, x1: x_last, x0: x_first};
     end
   end
