@@ -67,3 +67,25 @@ equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(EQUIV_DIR)/in/ref.v tools/equi
 	  grep -v 'search is at work' run.log | tail -4; echo "equivalence exit $$status"; exit $$status
 
 .PHONY: equivalence
+
+# The same proof for the synthesized netlist, before any layout step, as the
+# patched copy of an ECO has no layout of its own. It shares the reference.
+EQUIV_SYNTH_DIR := $(BUILD)/equivalence_synth
+
+equivalence-synth: $(SYNTH_NETLIST) $(EQUIV_DIR)/in/ref.v tools/equivalence.yaml
+	rm -rf $(EQUIV_SYNTH_DIR)
+	mkdir -p $(EQUIV_SYNTH_DIR)/in
+	cp $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_SYNTH_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_SYNTH_DIR)/in/stages
+	python3 tools/drop_ports.py scan_out < $(SYNTH_NETLIST) > $(EQUIV_SYNTH_DIR)/in/net.v
+	sed -e "s|@LIBS@|$(foreach lib,$(LIBERTY_FILES),'$(lib)',)|; s|,\]|]|" tools/equivalence.yaml > $(EQUIV_SYNTH_DIR)/job.yaml
+	if grep -q 'can pass the end' $(EQUIV_DIR)/in/ref.findings; then \
+	  grep 'can pass the end' $(EQUIV_DIR)/in/ref.findings; \
+	  echo "the RTL leaves these values open"; exit 1; \
+	fi
+	grep -q '^golden_x: free' $(EQUIV_SYNTH_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_SYNTH_DIR)); \
+	  status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; \
+	  grep -v 'search is at work' run.log | tail -4; echo "equivalence exit $$status"; exit $$status
+
+.PHONY: equivalence-synth
