@@ -311,6 +311,7 @@ port-paths:
 # The scan shift and the budgets read the placed design unless SCAN_NETLIST,
 # BUDGET_DEF and BUDGET_NETLIST name the routed one.
 include tools/checks.mk
+include eco/source.mk
 
 .PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults bench-inside bench-faults \
   bench-extra bench-extra-faults bench-early bench-early-faults
