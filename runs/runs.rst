@@ -405,3 +405,14 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`019_release`
+   * - keepout-fence-lanes4
+     - d64fb77, four lanes, not release 1.2's layout
+     - routed, final timing of the flow
+     - 87,515
+     - 53,392 (die)
+     - +69.0 (flow, SS)
+     - 0
+     - +10.5 (flow, FF)
+     - not read
+     - 0
+     - :doc:`020_keepout_fence`
