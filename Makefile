@@ -443,6 +443,7 @@ layouts:
 # layouts, whose routed DEFs each ECO checks against release 1.2's hashes;
 # signoff-base signs off the bases themselves.
 signoff: layouts
+	$(MAKE) --no-print-directory eco-source
 	mkdir -p build; pids=(); \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory eco GRADE=$$grade > build/eco_$$grade.log 2>&1 & pids+=($$!); \

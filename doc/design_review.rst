@@ -683,6 +683,19 @@ Findings
      - As DR-23. After the ECO every four-lane core chain but one holds 600
        flops, which leaves a later fix no free place.
      - ECO run record, chain lengths per grade.
+   * - R9-2
+     - The four-lane global placement puts three cells of walk engine 3's
+       dirty search up to 10 um into the keep-out, so CI checks that grade on
+       the detailed placement and the others on the global one.
+     - low
+     - Cause: the placer sees the cut rows and the blockage only as occupied
+       density, not as a boundary, and stops at its overflow target before
+       the last cells leave. A region fence during global placement keeps
+       every cell out and passes the check at both stages, but it changes
+       every grade's placement and the routed DEFs, so it cannot enter the
+       frozen base. It waits for a release that may change the layout, and
+       CI keeps the four-lane exception.
+     - ``runs/020_keepout_fence``.
    * - R9-3
      - The cull joins the three-lane grade's worst path, which ends in the hi
        bound adder, and the four-lane grade's second worst, which starts at

@@ -86,7 +86,11 @@ eco-picture: $(ECO_STAMP)
 	  openroad -exit -no_init flow/picture.tcl > $(FLOW_WORK)/picture_eco1.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/picture_eco1.log; exit 1; }
 
-ECO_PROJECT_CHECKS := eco-check-floorplan eco-check-clock eco-check-views eco-beside eco-scan-shift eco-budgets
+# The checks beside the patched bench run in the copy; the sign-off run
+# above already holds its bench, coverage and mutants.
+ECO_PROJECT_CHECKS := eco-check-floorplan eco-check-clock eco-check-views \
+  $(foreach part,bench-inside bench-extra bench-early xcheck cull-case equivalence-synth,'eco-function-part ECO_PART=$(part)') \
+  eco-scan-shift eco-budgets
 
 eco-signoff-grade: eco eco-views
 	status=0; \
@@ -94,7 +98,7 @@ eco-signoff-grade: eco eco-views
 	results=""; \
 	for check in $(ECO_PROJECT_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then result=pass; else result=fail; status=1; fi; \
-	  results="$$results$$check: $$result"$$'\n'; \
+	  results="$$results$${check##*=}: $$result"$$'\n'; \
 	done; \
 	echo "project checks of $(GRADE)-eco1:"; echo -n "$$results"; \
 	exit $$status
