@@ -41,8 +41,12 @@ $(ECO_STAMP): $(STAMPS)/eco1.hash
 
 
 # the patched netlist first, then the ECO on the base
+# ECOs of several grades side by side share the copy, so one at a time
+# brings it up to date.
 eco:
-	$(MAKE) --no-print-directory eco-synth
+	mkdir -p build/eco1
+	flock build/eco1/source.lock $(MAKE) --no-print-directory eco-source
+	$(ECO_MAKE) synth
 	$(MAKE) --no-print-directory $(ECO_STAMP)
 
 # hand-off views and the project's checks of the ECO'd layout

@@ -120,6 +120,19 @@ for grade in "${grades[@]}"; do
   start "$grade.functional-sign-off" 4 $(grade_make "$grade") signoff-quick
 done
 
+# Release 1.3: the patched copy's bench, coverage and mutants under each
+# ECO configuration, once the copy is made.
+start eco-source 1 make --no-print-directory eco-source
+if after eco-source; then
+  for grade in "${grades[@]}"; do
+    start "$grade.eco-function-sign-off" 4 $(grade_make "$grade") -o eco-source eco-function-part ECO_PART=function-sign-off
+  done
+else
+  for grade in "${grades[@]}"; do
+    skip "$grade.eco-function-sign-off" eco-source
+  done
+fi
+
 # A check of the placed design waits for its grade's placement. Its make
 # call gets the files that the flow made as -o, so that no two checks side
 # by side stamp or make them again while another reads them.
@@ -160,9 +173,9 @@ done
 wait
 
 # report, in the order of the design's checks
-steps=(tools lock model-cover)
+steps=(tools lock model-cover eco-source)
 for grade in "${grades[@]}"; do
-  for name in functional-sign-off bench-probes bench-faults four-state bench-extra bench-early synthesis placement \
+  for name in functional-sign-off eco-function-sign-off bench-probes bench-faults four-state bench-extra bench-early synthesis placement \
       placed-checks vt-share floorplan-checks floorplan-check-faults scan-shift power-sources equivalence \
       early-sign-off crossings; do
     steps+=("$grade.$name")
