@@ -416,3 +416,25 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`020_keepout_fence`
+   * - eco1-signatures-256
+     - the first ECO, with 256 even random bits, three grades
+     - routed ECO; sign-off equiv FAIL at two lanes (one register of the cull test)
+     - 72,282 (two lanes)
+     - 49,348 (die)
+     - +83.9 (flow, SS)
+     - 0
+     - +11.9 (flow, FF)
+     - not read
+     - 0
+     - :doc:`021_cull_eco`
+   * - eco1
+     - b6e8a6d, three grades
+     - routed ECO; sign-off equiv and frozen PASS on all three
+     - 72,407 / 81,892 / 87,561
+     - 49,348 / 51,666 / 53,392 (die)
+     - +83.9 / +35.7 / +65.1 (flow, SS)
+     - 0
+     - +11.9 / +6.2 / +12.0 (flow, FF)
+     - not read
+     - 0
+     - :doc:`021_cull_eco`
