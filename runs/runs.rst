@@ -419,7 +419,7 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
    * - eco1-signatures-256
      - the first ECO, with 256 even random bits, three grades
      - routed ECO; sign-off equiv FAIL at two lanes (one register of the cull test)
-     - 72,282 (two lanes)
+     - 747 added at two lanes (frozen check)
      - 49,348 (die)
      - +83.9 (flow, SS)
      - 0
