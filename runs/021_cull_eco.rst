@@ -107,3 +107,20 @@ and DRC, and failed equivalence and the RTL check on the register above.
 Power and IR drop could not run until the ECO configurations named the
 patched bench's workload run (``signoff/wimberley_drr-eco1.common.toml``);
 they passed afterwards.
+
+The three-lane ECO'd grade's whole sign-off was first run with a copy that
+held the ECO's RTL but release 1.2's cases. Every check of the layout passed
+(placement, size, structure, grid, design, equivalence, frozen, crossings,
+parasitics, electrical, slack, macros, corners and LVS), and the bench failed
+on the cases, whose expected flits send culled boxes to every die::
+
+  FAIL  bench        10 of 16 items passed
+          fail run/test=directed,seed=1,cases=cases: BENCH FAIL, after: [2797.500 ns] ERROR die 1 flit 1 differs from the model
+
+With the patched cases (``eco/cull.patch``), the two-lane ECO
+configuration's bench, coverage and mutants passed, with the workload at
+11.998 cycles a chunk and mutants at 93.3% (control 95%). The rerun of the
+three-lane sign-off with the patched cases was stopped after its first
+checks, to leave the machine to a CI run. No ECO'd grade has yet had a whole
+sign-off with the patched cases, its views or its project checks, so none is
+signed off.
