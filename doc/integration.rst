@@ -520,3 +520,19 @@ view script as a guarded step that lists every table it raises.
 The area in the Liberty views is the block's footprint (49,348 um2), and
 their leakage is added from the power report. Every arc through an SRAM rests
 on the macros' typical-only views, so it is an estimate (see Estimates).
+
+Release 1.3
+-----------
+
+Release 1.3 culls a chunk whose hi_3 is not greater than 0 (see
+:doc:`interface`, Bounds transform), by an ECO on each grade's release 1.2
+layout. A die top sees no change at the ports: the pins, their order and
+layers, the outline, the clocks and modes stay as in release 1.2. Fewer chunks
+are of the all class, since a box wholly behind the eye is now sent to no die,
+so fewer flits cross the links for the same stream. The ECO also places spare
+cells (gates in clusters across the core and, where the chains allow, spare
+scan flops on the chains), so a later fix can be made in metal alone; the
+scan chain list grows by the new flops, and at four lanes every core chain
+but one then holds 600 flops. The ECO'd grades' hand-off views come from
+``make eco-views``. Release 1.3 is not yet signed off, so its views are not
+yet released; release 1.2's views stand until then.
