@@ -16,6 +16,9 @@ which make applies to a copy of the project:
   at most 0
 - ``model/make_cases.py`` and ``tests/cases``: culled boxes in the directed
   and random cases, and every case written again from the patched model
+- ``tests/cull`` and ``model/make_cull_cases.py``: the cull case, which
+  drives boxes at and around the rule beside the testbench (its own README
+  says what it holds)
 - the documents of the model and the cases
 
 ``cull.patch`` is generated. Its lines are never edited by hand: change a
@@ -65,3 +68,14 @@ Make targets
       netlist proved equal to the patched RTL
 
     Logs go to ``build/eco1/work/GRADE``.
+
+Faults
+------
+
+``faults/`` holds faults of the patched RTL, each a patch for ``patch -p1`` on
+the patched copy that changes ``rtl/screen_project.sv`` alone. The patches
+stay outside ``cull.patch``, and the copy gets them with the project's other
+files. The fault mode of the cull case, ``tests/cull/run.sh DESIGN WORK
+faults`` inside the copy, applies each to a copy of the RTL and fails unless
+the case or one of the testbench's runs catches it. The case's README lists
+the faults and what caught each.

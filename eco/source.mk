@@ -44,12 +44,12 @@ eco-synth: eco-source
 	$(ECO_MAKE) synth
 
 # The function sign-off of the patched copy from the project's root, then
-# the checks beside the bench, the cull case and the equivalence of the
-# synthesized netlist, each inside the copy. Every part runs, and any
+# the checks beside the bench, the cull case, its planted faults and the
+# equivalence of the synthesized netlist, each inside the copy. Every part runs, and any
 # failure fails the target.
 ECO_FUNCTION_OUT = build/$(GRADE)/signoff/$(ECO_NAME)_function
 ECO_WORK = build/$(ECO_NAME)/work/$(GRADE)
-ECO_PARTS := function-sign-off bench-inside bench-extra bench-early xcheck cull-case equivalence-synth
+ECO_PARTS := function-sign-off bench-inside bench-extra bench-early xcheck cull-case cull-faults equivalence-synth
 
 eco-function: eco-synth
 	status=0; results=""; \
@@ -63,8 +63,9 @@ eco-function: eco-synth
 
 .PHONY: eco-function-part
 eco-function-part:
-	mkdir -p $(ECO_WORK)
-	case $(ECO_PART) in \
+	@mkdir -p $(ECO_WORK)
+	@echo "== $(ECO_PART) of $(GRADE)-$(ECO_NAME)"
+	@case $(ECO_PART) in \
 	  function-sign-off) \
 	    signoff run -j $(THREADS) $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(ECO_FUNCTION_OUT) \
 	      > $(ECO_WORK)/function-sign-off.log 2>&1; status=$$?; \
@@ -72,6 +73,8 @@ eco-function-part:
 	    [ $$status -eq 0 ] && tail -1 $(ECO_WORK)/function-sign-off.log | grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)';; \
 	  cull-case) \
 	    cd $(ECO_SRC) && tests/cull/run.sh $(DESIGN) $(CURDIR)/$(ECO_WORK)/cull;; \
+	  cull-faults) \
+	    cd $(ECO_SRC) && THREADS=$(THREADS) tests/cull/run.sh $(DESIGN) $(CURDIR)/$(ECO_WORK)/cull faults;; \
 	  *) \
 	    $(ECO_MAKE) $(ECO_PART);; \
 	esac
