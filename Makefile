@@ -312,6 +312,7 @@ port-paths:
 # BUDGET_DEF and BUDGET_NETLIST name the routed one.
 include tools/checks.mk
 include eco/source.mk
+include eco/frozen.mk
 
 .PHONY: scan-shift scan-shift-faults xcheck xcheck-faults budgets budgets-faults bench-inside bench-faults \
   bench-extra bench-extra-faults bench-early bench-early-faults
