@@ -96,6 +96,8 @@ bench_build=OPT_FAST=-O0
 start tools 1 make --no-print-directory tools
 start lock 1 signoff lock
 start model-cover 1 python3 model/check_cover.py
+start frozen-sources 1 make --no-print-directory check-frozen
+start eco-source 1 make --no-print-directory eco-source
 for grade in "${grades[@]}"; do
   start "$grade.synthesis" 4 $(grade_make "$grade") synth
 done
@@ -110,28 +112,36 @@ for grade in "${grades[@]}"; do
   fi
 done
 
+# The fault run takes the frozen sources' list of inputs as made above.
+after frozen-sources
+start frozen-source-faults 1 make --no-print-directory -o build/frozen/inputs.txt check-frozen-faults
+
 for grade in "${grades[@]}"; do
   start "$grade.bench-faults" 2 $(grade_make "$grade") $bench_build -o bench-inside bench-faults
 done
-for grade in "${grades[@]}"; do
-  start "$grade.bench-probes" 2 $(grade_make "$grade") $bench_build bench-inside
-done
-for grade in "${grades[@]}"; do
-  start "$grade.functional-sign-off" 4 $(grade_make "$grade") signoff-quick
-done
 
-# Release 1.3: the patched copy's bench, coverage and mutants under each
-# ECO configuration, once the copy is made.
-start eco-source 1 make --no-print-directory eco-source
-if after eco-source; then
-  for grade in "${grades[@]}"; do
-    start "$grade.eco-function-sign-off" 4 $(grade_make "$grade") -o eco-source eco-function-part ECO_PART=function-sign-off
-  done
-else
-  for grade in "${grades[@]}"; do
-    skip "$grade.eco-function-sign-off" eco-source
-  done
-fi
+# Release 1.3's function checks run on the patched copy, each part a step of
+# its own, and stand in for the same checks of the frozen design. They may,
+# since frozen-sources holds the frozen design's RTL, constraints, layout
+# files, testbench and tests to release 1.2, which signed them off, and the
+# copy is those files with the patch applied. Each part's own make call
+# reads the copy and never makes it again.
+eco_part() {
+  local grade=$1 name=$2 threads=$3 part=$4
+  shift 4
+  if after eco-source; then
+    start "$grade.$name" "$threads" $(grade_make "$grade") "$@" eco-function-part ECO_PART="$part"
+  else
+    skip "$grade.$name" eco-source
+  fi
+}
+
+for grade in "${grades[@]}"; do
+  eco_part "$grade" eco-functional-sign-off 4 function-sign-off
+done
+for grade in "${grades[@]}"; do
+  eco_part "$grade" eco-bench-probes 2 bench-inside $bench_build
+done
 
 # A check of the placed design waits for its grade's placement. Its make
 # call gets the files that the flow made as -o, so that no two checks side
@@ -165,19 +175,24 @@ for entry in "early-sign-off 4 early" "crossings 2 crossings" "floorplan-check-f
   done
 done
 
+# The patched copy's netlist is synthesized inside the copy and proved equal
+# to its RTL. The cull case's planted faults take about ten minutes a grade
+# and run outside CI (make eco-function-part ECO_PART=cull-faults).
 for grade in "${grades[@]}"; do
-  start "$grade.four-state" 1 $(grade_make "$grade") xcheck
-  start "$grade.bench-extra" 2 $(grade_make "$grade") bench-extra
-  start "$grade.bench-early" 2 $(grade_make "$grade") bench-early
+  eco_part "$grade" eco-four-state 1 xcheck
+  eco_part "$grade" eco-bench-extra 2 bench-extra
+  eco_part "$grade" eco-bench-early 2 bench-early
+  eco_part "$grade" eco-cull-case 2 cull-case
+  eco_part "$grade" eco-equivalence 4 equivalence-synth
 done
 wait
 
 # report, in the order of the design's checks
-steps=(tools lock model-cover eco-source)
+steps=(tools lock model-cover frozen-sources frozen-source-faults eco-source)
 for grade in "${grades[@]}"; do
-  for name in functional-sign-off eco-function-sign-off bench-probes bench-faults four-state bench-extra bench-early synthesis placement \
-      placed-checks vt-share floorplan-checks floorplan-check-faults scan-shift power-sources equivalence \
-      early-sign-off crossings; do
+  for name in eco-functional-sign-off eco-bench-probes bench-faults eco-four-state eco-bench-extra eco-bench-early \
+      eco-cull-case eco-equivalence synthesis placement placed-checks vt-share floorplan-checks floorplan-check-faults \
+      scan-shift power-sources equivalence early-sign-off crossings; do
     steps+=("$grade.$name")
   done
 done
