@@ -116,16 +116,12 @@ done
 after frozen-sources
 start frozen-source-faults 1 make --no-print-directory -o build/frozen/inputs.txt check-frozen-faults
 
-for grade in "${grades[@]}"; do
-  start "$grade.bench-faults" 2 $(grade_make "$grade") $bench_build -o bench-inside bench-faults
-done
-
 # Release 1.3's function checks run on the patched copy, each part a step of
 # its own, and stand in for the same checks of the frozen design. They may,
 # since frozen-sources holds the frozen design's RTL, constraints, layout
-# files, testbench and tests to release 1.2, which signed them off, and the
-# copy is those files with the patch applied. Each part's own make call
-# reads the copy and never makes it again.
+# files, testbench and tests to eco/frozen.sha256, the files that release
+# 1.2 signed off, and the copy is those files with the patch applied. Each
+# part's own make call reads the copy and never makes it again.
 eco_part() {
   local grade=$1 name=$2 threads=$3 part=$4
   shift 4
@@ -138,6 +134,9 @@ eco_part() {
 
 for grade in "${grades[@]}"; do
   eco_part "$grade" eco-functional-sign-off 4 function-sign-off
+done
+for grade in "${grades[@]}"; do
+  start "$grade.bench-faults" 2 $(grade_make "$grade") $bench_build -o bench-inside bench-faults
 done
 for grade in "${grades[@]}"; do
   eco_part "$grade" eco-bench-probes 2 bench-inside $bench_build
