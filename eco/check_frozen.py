@@ -75,7 +75,7 @@ for path, expected in sorted(files.items()):
         fail(f"unreadable {path} ({error.strerror})")
         continue
     if actual != expected:
-        fail(f"changed {path} (sha256 {actual[:12]}, release 1.2 {expected[:12]})")
+        fail(f"changed {path} (sha256 {actual[:12]}, manifest {expected[:12]})")
     checked += 1
 
 # files added to the frozen folders
@@ -89,7 +89,7 @@ for folder in CLOSED:
         for name in sorted(names):
             path = os.path.relpath(os.path.join(directory, name), arguments.root)
             if path not in files:
-                fail(f"added {path}, not in release 1.2")
+                fail(f"added {path}, not in the manifest")
 
 # what make says the base of each grade reads
 grades = set()
@@ -115,7 +115,7 @@ for line in entries:
         if grade not in settings:
             fail(f"no settings of {grade} in the manifest")
         elif digest((text + "\n").encode()) != settings[grade]:
-            fail(f"layout settings of {grade} differ from release 1.2: {text}")
+            fail(f"layout settings of {grade} differ from the manifest: {text}")
     else:
         fail(f"unparsed line of the base's inputs: {line!r}")
 
@@ -128,4 +128,4 @@ for path in sorted(outside):
 if faults:
     print(f"frozen sources: fail ({len(faults)} faults)")
     sys.exit(1)
-print(f"frozen sources: pass ({checked} files and the layout settings of {len(grades)} grades as release 1.2)")
+print(f"frozen sources: pass ({checked} files and the layout settings of {len(grades)} grades as the manifest holds them)")
