@@ -175,8 +175,9 @@ for entry in "early-sign-off 4 early" "crossings 2 crossings" "floorplan-check-f
 done
 
 # The patched copy's netlist is synthesized inside the copy and proved equal
-# to its RTL. The cull case's planted faults take about ten minutes a grade
-# and run outside CI (make eco-function-part ECO_PART=cull-faults).
+# to its RTL. The cull case's planted faults, which build the bench again
+# for each RTL fault, run outside CI (make eco-function-part
+# ECO_PART=cull-faults).
 for grade in "${grades[@]}"; do
   eco_part "$grade" eco-four-state 1 xcheck
   eco_part "$grade" eco-bench-extra 2 bench-extra
