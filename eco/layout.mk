@@ -9,7 +9,7 @@ ECO_VARIANT := eco1
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/wimberley_drr/$(ECO_VARIANT)
 ECO_STAMP := $(FLOW_WORK)/stamps/$(ECO_VARIANT).done
 ECO_NETLIST := build/eco1/src/build/$(GRADE)/synth/wimberley_drr.v
-ECO_SCRIPTS := flow/eco.tcl flow/eco_timing.tcl scripts/eco_cones.py
+ECO_SCRIPTS := flow/eco.tcl flow/eco_timing.tcl flow/eco_hold.tcl scripts/eco_cones.py
 BASE_DEF := $(BUILD)/flow/results/asap7/wimberley_drr/base/6_final.def
 
 ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \

@@ -644,12 +644,13 @@ global_connect
 save 3_route
 
 # repair
-# The block's own timing ECO follows on extracted parasitics, in both modes,
-# with the margins that the base took: hold buffers at the ends short of
-# them and sizes on late paths. The ends of the new logic are the only ones
-# that start short, since the base met the same margins.
+# The block's own timing ECO follows on extracted parasitics, in both modes:
+# hold buffers at the ends short of its margins and sizes on late paths.
+# The paths that the ECO made or changed are then held to the base's hold
+# margin, timed again after each round of routing.
 close $::eco_report
 source [file join $::env(DESIGN_FLOW_DIR) eco_timing.tcl]
+source [file join $::env(DESIGN_FLOW_DIR) eco_hold.tcl]
 set ::eco_report [open [file join $::env(REPORTS_DIR) eco1_summary.txt] a]
 
 # worst paths through the new logic
