@@ -106,8 +106,17 @@ if {$keepout eq ""} {
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 puts [format "keep-out (%.3f %.3f) to (%.3f %.3f)" {*}$keepout]
 
+# The final database keeps the placement blockage but not the routing
+# obstructions, so a routed layout is held by its wires further down.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} {
+  if {[$layer getType] ne "ROUTING" || $routed} {
     continue
   }
   set blocked 0
@@ -120,6 +129,9 @@ foreach layer [$tech getLayers] {
   if {!$blocked} {
     fault "no routing obstruction on [$layer getName] covers the keep-out"
   }
+}
+if {$routed} {
+  puts "routed layout: its wires, not routing obstructions, are checked against the keep-out"
 }
 
 # Global placement spreads the cells by density and lets a few reach over a
@@ -139,6 +151,25 @@ foreach inst [$block getInsts] {
     fault "instance [$inst getName] lies in the keep-out"
   }
 }
+# spare cells
+# Only a figure for the report: the keep-out check above judges them.
+set spare_nearest {}
+foreach inst [$block getInsts] {
+  if {![string match spare* [$inst getName]]} continue
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  set dx [expr {max(0.0, $keepout_x0 - $x1, $x0 - $keepout_x1)}]
+  set dy [expr {max(0.0, $keepout_y0 - $y1, $y0 - $keepout_y1)}]
+  set gap [expr {hypot($dx, $dy)}]
+  if {$spare_nearest eq "" || $gap < [lindex $spare_nearest 0]} {
+    set spare_nearest [list $gap [$inst getName]]
+  }
+}
+if {$spare_nearest eq ""} {
+  puts "spare cells: none"
+} else {
+  puts [format "nearest spare cell to the keep-out: %.3f um (%s)" {*}$spare_nearest]
+}
+
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
@@ -148,6 +179,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Signal wires are read shape by shape, since the router's bounding box of
+# a wire is not readable from Tcl in this release.
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -158,11 +194,21 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set wire_box [$wire getBBox]
-    if {$wire_box ne "NULL" && [overlap [box_microns $wire_box] $keepout]} {
-      fault "wiring of [$net getName] reaches into the keep-out"
+  if {$wire eq "NULL"} continue
+  $wire_paths begin $wire
+  set inside 0
+  while {!$inside && [$wire_paths getNextPath $wire_path]} {
+    while {[$wire_paths getNextShape $wire_piece]} {
+      set shape [$wire_piece cget -shape]
+      if {[overlap [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] \
+          [microns [$shape yMax]]] $keepout]} {
+        set inside 1
+        break
+      }
     }
+  }
+  if {$inside} {
+    fault "wiring of [$net getName] reaches into the keep-out"
   }
 }
 
@@ -279,6 +325,11 @@ foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
     fault "$variable is M$number, outside M1 to M$top_layer_number"
   }
 }
+# Signal wires are read shape by shape, since the router's bounding box of
+# a wire is not readable from Tcl in this release.
+set wire_paths [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
