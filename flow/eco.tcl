@@ -160,7 +160,9 @@ proc source_net {source} {
 # clock tree
 # A new flop's clock pin goes on the leaf of its clock's tree nearest to it:
 # the tree below the driver that the patched netlist names, through the
-# tree's buffers only.
+# tree's buffers only. Leaves that clock a gate are left out, since a new
+# sink's load there delays every flop below the gates: four spare flops on
+# one such leaf took 4.8 ps of hold from a three-lane multiplier's flops.
 proc clock_leaves {net} {
   set leaves {}
   set queue [list $net]
@@ -168,6 +170,7 @@ proc clock_leaves {net} {
     set current [lindex $queue 0]
     set queue [lrange $queue 1 end]
     set sinks 0
+    set gates 0
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
@@ -179,9 +182,12 @@ proc clock_leaves {net} {
         }
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         incr sinks
+        if {[string match ICG* $master_name]} {
+          incr gates
+        }
       }
     }
-    if {$sinks} {
+    if {$sinks && !$gates} {
       lappend leaves $current
     }
   }
