@@ -325,11 +325,6 @@ foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
     fault "$variable is M$number, outside M1 to M$top_layer_number"
   }
 }
-# Signal wires are read shape by shape, since the router's bounding box of
-# a wire is not readable from Tcl in this release.
-set wire_paths [odb::dbWirePathItr]
-set wire_path [odb::dbWirePath]
-set wire_piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
