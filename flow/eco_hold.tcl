@@ -5,11 +5,13 @@
 # FF on the three-lane grade. The base had repaired every end to the flow's
 # hold margin (10 ps), which sign-off read as 10.5 to 10.9 ps. We hold every
 # path through a cell that the ECO added or a net that it rerouted to that
-# margin plus 2 ps in both modes, since the router reads these SI and D ends
-# up to 1 ps above sign-off. The final step's settings lack the flow's
-# margin, so it is written here. The timing ECO cannot take this margin
+# margin plus 4 ps in both modes, and the registers on every clock leaf
+# that gained a sink with them. The router read a spare flop's SI end on a
+# new leaf at 12 ps where sign-off read 9.3, so 2 ps over the margin was
+# too little. The final step's settings lack the flow's margin, so it is
+# written here. The timing ECO cannot take this margin
 # itself, because the base's own final step runs it too.
-set eco_path_hold_margin 12.0
+set eco_path_hold_margin 14.0
 set eco_hold_rounds 3
 set ::eco_hold_buffers_at_end 8
 set ::eco_report [open [file join $::env(REPORTS_DIR) 6_eco_summary.txt] a]
@@ -20,7 +22,17 @@ proc eco_pins {} {
     lappend pins {*}[get_pins -quiet -of_objects [get_cells -quiet [$inst getName]]]
   }
   foreach net $::touched_nets {
-    lappend pins {*}[get_pins -quiet -of_objects [get_nets -quiet [$net getName]]]
+    set net_pins [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]]
+    lappend pins {*}$net_pins
+    # capture side: a clock leaf that gained sinks delays every register on it
+    foreach pin $net_pins {
+      if {[get_property $pin lib_pin_name] ne "CLK"} continue
+      foreach data [get_pins -quiet -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $data lib_pin_name] in {D SI}} {
+          lappend pins $data
+        }
+      }
+    }
   }
   return [lsort -unique $pins]
 }
