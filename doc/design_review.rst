@@ -13,9 +13,9 @@ early launch and merge fence, with the requirements and the plan alone,
 R7-1 to R7-13, and a read of the second launched chunk R8-1 to R8-8. The
 cull behind the eye of release 1.3 and its ECO plan were read for DR-22 to
 DR-25 and, with the requirements and the plan alone, for R9-4 to R9-9; R9-1
-to R9-3 are the release 1.2 points that the ECO must allow for. Each finding
-below has a
-failing case, the fix that the specification now carries, and the test or run
+to R9-3 are the release 1.2 points that the ECO must allow for. A read of
+the first ECO'd state added R10-1 to R10-5. Each finding below has a failing
+case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`testbench`.
 
 Findings
@@ -751,6 +751,63 @@ Findings
      - The test reads N from the chunk's own bank, the same net as the
        near-plane test of row 3. The interface says so.
      - Review item; the RTL's near-plane mux.
+   * - R10-1
+     - The cull case and its planted faults were not in the patch, so the
+       release's cull-case step failed by construction.
+     - high
+     - ``eco/cull.patch`` carries the cull case (``tests/cull``, with the
+       class table's edge rows: +0, -0, 2^-126, zero and subnormal w rows,
+       NaN and infinite bounds), and ``eco/faults`` the four faults: the
+       cull dropped, a positive hi_3 culled, row 2 ahead of row 1, row 2
+       ahead of a NaN near plane.
+     - ``make eco-function-part ECO_PART=cull-case`` and ``cull-faults`` on
+       every grade (``runs/023_release``).
+   * - R10-2
+     - The ECO gave hold margin away: its timing script repaired func hold
+       only to 5 ps, and at three lanes a new path (cull_so_far to the edge
+       unit's tag) held +5.2 ps at FF in sign-off, where the base held +10.6.
+     - medium
+     - A last ECO step (``flow/eco_hold.tcl``) holds every path through the
+       ECO's cells and nets, and the registers of each clock leaf that
+       gained a sink, at 14 ps at the fast corner in both modes, and new
+       sinks take no leaf that clocks a gate. Sign-off reads 10.5 / 10.6 /
+       10.9 ps in both modes, the base's own worst ends.
+     - Sign-off's hold at FF per mode, before and after, for three versions
+       (``runs/022_eco_hold``); the release run (``runs/023_release``).
+   * - R10-3
+     - Two mutants of the patched bench survived without a test: four-lane
+       105 (a token count's enable in ``d2d_count_crossing``) and two-lane
+       17 (``last_grant[1]``, the order of walk reads).
+     - medium
+     - 105: the patch's random case ends with culled chunks behind a full
+       retire window, and the patched bench kills it (stalls, seed 2). 17:
+       no port sees it, since it changes only which engine's walk read goes
+       first, each engine compares the master row with its own shadow, and
+       each die's flits keep chunk order, so only the cycles change, which
+       the interface does not fix. The patched copy's walk turn probe
+       (``make bench-inside``) fails it, planted as ``walk_turn_held``.
+     - Sign-off's mutant check under each ECO configuration and the
+       patched copy's ``make bench-inside`` and ``bench-faults``
+       (``runs/023_release``).
+   * - R10-4
+     - CI ran the function sign-off twice, the frozen design's and the
+       patched copy's, which took it from 21.7 to 33.6 minutes.
+     - low
+     - ``make check-frozen`` holds every source of the frozen design to
+       release 1.2's hashes, and the patched copy's function steps then
+       stand in for the frozen design's.
+     - ``make check-frozen`` and ``check-frozen-faults``; the timed CI run
+       (``runs/023_release``).
+   * - R10-5
+     - In the three-lane ECO picture two spare rings sit on the keep-out's
+       west edge.
+     - low
+     - The rings stand outside it: the nearest spare cell is 0.108 um from
+       the keep-out in every grade. The floorplan check of each ECO'd layout
+       holds every cell, pin and signal wire (shape by shape) out of the
+       keep-out and prints that distance.
+     - ``make eco-check-floorplan`` on every grade (``runs/022_eco_hold``,
+       ``runs/023_release``).
 
 Smaller points
 --------------

@@ -832,14 +832,19 @@ Cells added, removed and moved
   700 cells before the hold buffers and at most about 1,300 with them, and
   about 350 rerouted nets before the timing ECO's own, at most about 1,200
   with them. The goals in each ECO configuration are at most 1,300 cells
-  added, 10 removed, none moved and 1,200 nets rerouted.
+  added, 10 removed, none moved and 1,200 nets rerouted. A last step holds
+  every path through the ECO's cells and nets, and the registers on each
+  clock leaf that gained a sink, at 14 ps at the fast corner in both modes,
+  4 ps over the flow's hold margin, so that sign-off reads none of them below
+  the base's own worst end.
 
 Scan chain places
   Each new flop, the cull's and the spares', goes into the core chain with
   room where it lengthens the shift wires least, between two neighbours of
   that chain, its SE on the nearest scan_en leaf and its clock pin on the
   nearest leaf of its own clock's tree (for a spare, of the ungated core_clk
-  tree). The chain list is rewritten. The cull's flops are stitched first.
+  tree) that clocks no clock gate, since a new sink's load on such a leaf
+  delays every register below the gates. The chain list is rewritten. The cull's flops are stitched first.
   A spare flop joins only where it adds at most one grid step (32.4 um) of
   shift wire. Free places on the 31 core chains of release 1.2:
 

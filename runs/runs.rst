@@ -438,3 +438,36 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`021_cull_eco`
+   * - eco1-hold-12
+     - the ECO's own hold step at 12 ps, launch side, three grades
+     - routed ECO; sign-off slack and frozen PASS
+     - 761 / 870 / 707 added (frozen check)
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.5 / +58.5 (sign-off, SS)
+     - 0
+     - +10.8 / +10.5 / +10.9 (sign-off, FF)
+     - not read
+     - 0
+     - :doc:`022_eco_hold`
+   * - eco1-hold-leaves
+     - as eco1-hold-12, new sinks off leaves that clock a gate
+     - routed ECO; sign-off slack and frozen PASS
+     - 679 / 774 / 683 added (frozen check)
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.0 / +57.1 (sign-off, SS)
+     - 0
+     - +9.3 / +9.5 / +10.9 (sign-off, FF)
+     - not read
+     - 0
+     - :doc:`022_eco_hold`
+   * - eco1-hold-14
+     - 34a068f, the step at 14 ps with the registers of every leaf that gained a sink
+     - routed ECO; sign-off slack and frozen PASS
+     - 736 / 843 / 723 added (frozen check)
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.0 / +57.9 (sign-off, SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 (sign-off, FF)
+     - not read
+     - 0
+     - :doc:`022_eco_hold`
