@@ -574,9 +574,13 @@ foreach site $sites {
   [$flop findITerm D] connect $tie_net
   set net [odb::dbNet_create [block] spare${index}_flop_QN]
   [$flop findITerm QN] connect $net
-  if {[join_scan $flop $pitch]} {
-    set core_leaves [clock_leaves [[[clock_mux core] findITerm Y] getNet]]
-    attach [$flop findITerm CLK] [nearest_net $core_leaves [list $x $y]]
+  # A spare flop needs a leaf within one grid step: a long wire to a far
+  # leaf broke the clock slew limit on every sink of that leaf (108 ps
+  # against 60 at three lanes, 151 um from the leaf's buffer).
+  set core_leaves [clock_leaves [[[clock_mux core] findITerm Y] getNet]]
+  set leaf [nearest_net $core_leaves [list $x $y]]
+  if {[distance [net_driver_center $leaf] [list $x $y]] <= $pitch && [join_scan $flop $pitch]} {
+    attach [$flop findITerm CLK] $leaf
     lappend ::added $flop
     lappend ::new_flops $flop
     incr spare_flops
