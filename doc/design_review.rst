@@ -769,8 +769,9 @@ Findings
      - medium
      - A last ECO step (``flow/eco_hold.tcl``) holds every path through the
        ECO's cells and nets, and the registers of each clock leaf that
-       gained a sink, at 14 ps at the fast corner in both modes, and new
-       sinks take no leaf that clocks a gate. Sign-off reads 10.5 / 10.6 /
+       gained a sink, at 14 ps at the fast corner in both modes; new sinks
+       take no leaf that clocks a gate, and a spare flop only a leaf within
+       32.4 um. Sign-off reads 10.5 / 10.6 /
        10.9 ps in both modes, the base's own worst ends.
      - Sign-off's hold at FF per mode, before and after, for three versions
        (``runs/022_eco_hold``); the release run (``runs/023_release``).

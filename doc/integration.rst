@@ -534,10 +534,8 @@ cells (gates in clusters across the core and, where the chains allow, spare
 scan flops on the chains), so a later fix can be made in metal alone; the
 scan chain list grows by the new flops, and at four lanes every core chain
 but one then holds 600 flops. The ECO'd grades' hand-off views come from
-``make eco-views``. The spare flops hang on clock leaves that drive no clock
-gate, and at two and three lanes the farthest of them are now the latest
-core_clk sinks (300.2 and 332.0 ps at SS, against 291.6 and 301.1 ps in
-release 1.2). They launch and capture no functional path, so the ports'
-timing in the Liberty views does not move with them. Release 1.3 has not yet
-passed the release bars, so its views are not yet released; release 1.2's
-views stand until then.
+``make eco-views``. The new flops and the spare flops hang on clock leaves
+that drive no clock gate, and a spare flop only where such a leaf lies within
+32.4 um, so the core_clk insertion and skew stay as in release 1.2 (291.6,
+301.1 and 302.5 ps at SS). Release 1.3 has not yet passed the release bars,
+so its views are not yet released; release 1.2's views stand until then.

@@ -31,9 +31,18 @@ grades, each judged by ``signoff run --only parasitics,slack,frozen``.
    ``spare33_flop/SI`` (three lanes). A base end on a leaf that gained a
    sink, ``u_link.g_queue[2].u_token.used[2]/SI``, read 10.2 ps.
 3. As 2, at 14 ps, and with the D and SI ends of every register on a clock
-   leaf that gained a sink judged too. This is the committed state (commit
-   34a068f). It added 58, 70 and 40 buffers and rerouted 116, 140 and 80
-   nets on top of the timing ECO's own.
+   leaf that gained a sink judged too (commit 34a068f). It added 58, 70 and
+   40 buffers and rerouted 116, 140 and 80 nets on top of the timing ECO's
+   own. Its hold figures below are the base's. But the leaf rule of version 2
+   had hung some spare flops on leaves up to 151 um away, and the whole
+   three-lane sign-off of this version failed the clock slew limit on every
+   sink of one such leaf (``runs/023_release.rst``)::
+
+     fail slew/func/TT: 107.78 ps (at most 60), spare38_flop/CLK; 8 of 18225 pins over
+
+4. As 3, with a spare flop added only where a leaf without gates lies within
+   one grid step (32.4 um) of its cluster (commit a60fe45). That
+   leaves 32, 35 and 14 spare flops (41, 47 and 14 before).
 
 Sign-off at FF (ps), with setup at SS (func), and the ECO's figures from
 sign-off's frozen check:

@@ -471,3 +471,14 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`022_eco_hold`
+   * - eco1-spare-reach
+     - a60fe45, a spare flop only where a leaf without gates lies within 32.4 um
+     - routed ECO; sign-off slack, clocks, ir and frozen PASS
+     - 718 / 789 / 723 added (frozen check)
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.0 / +57.9 (sign-off, SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 (sign-off, FF)
+     - not read
+     - not run
+     - :doc:`023_release`
