@@ -836,7 +836,12 @@ Cells added, removed and moved
   every path through the ECO's cells and nets, and the registers on each
   clock leaf that gained a sink, at 14 ps at the fast corner in both modes,
   4 ps over the flow's hold margin, so that sign-off reads none of them below
-  the base's own worst end.
+  the base's own worst end. At four lanes the chains are all but full, so
+  the cull's later flops join chains up to 77 um from the cell that drives
+  their SI, which may be a small buffer that also drives logic of the base.
+  So the last step also reads the slew limits at the slow corner in both
+  modes on each round's extracted parasitics, and puts the ECO's loads on
+  any net that breaks one behind a BUFx4 beside the net's driver.
 
 Scan chain places
   Each new flop, the cull's and the spares', goes into the core chain with
@@ -933,3 +938,32 @@ Sign-off memory
   about 26 GB. ``make signoff`` runs the grades' sign-offs one after another,
   with no layout beside them, and the record run and the release run are
   separate runs.
+
+Release procedure
+  A release is one commit signed off by one clean run. The release bars
+  compare every figure of a configuration with its row in
+  ``runs/signoff.csv`` and fail the ``record`` check where the row is
+  missing or another layout wrote it, and the sign-off command writes the
+  record only in a run without ``--release``. So a release takes these
+  steps, in this order:
+
+  1. Commit the layout inputs.
+  2. On a clean clone of that commit, with ``build/`` linked to an empty
+     folder and HOME empty, build the layouts (``make layouts``) and, for a
+     release made by ECO, the ECOs (``make eco-source``, then ``make eco
+     GRADE=...`` for each grade).
+  3. For each configuration that is new, or whose layout changed since its
+     row was written, run ``signoff run -j 8 signoff/CONFIG.toml --record``
+     on that build, one at a time, at the thread count of the release run.
+     Read each report; a failure is fixed at its cause and that
+     configuration recorded again.
+  4. Commit ``runs/signoff.csv``, the message naming the commit whose
+     layouts gave the rows.
+  5. On a fresh clone of the rows' commit, with ``build/`` linked to an
+     empty folder and HOME empty, run ``make signoff THREADS=8
+     SIGNOFF_ARGS=--release``. Where the clone of step 2 was built from
+     empty and the rows' commit is the only one after its commit, that
+     clone may take the rows' commit and run the command there instead;
+     make then rebuilds nothing, and the run record says so.
+  6. Fill the README's release section and targets table from that run's
+     own output, naming the commit.

@@ -1,4 +1,5 @@
-# Hold of the paths that the ECO made or changed, back to the base's margin
+# Hold of the paths that the ECO made or changed, back to the base's margin,
+# and the slew of the base's nets that gained the ECO's loads
 
 # The block's timing ECO pads func ends to 5 ps only, which left the new
 # path from cull_so_far into the edge unit's tag at 5.2 ps in sign-off at
@@ -54,18 +55,117 @@ proc short_eco_ends {pins margin} {
   return $ends
 }
 
+# The ECO's cells add load to nets of the base. Where such a net breaks a
+# slew limit at the slow corner, in either mode, the ECO's loads on it go
+# behind one buffer beside the net's driver, so that the base's loads keep
+# their own slew and the buffer drives the new wire. At four lanes the
+# chains are all but full, and a new flop stitched 77 um from the HB1xp67
+# that drives its SI, and an INVx11 beside it, broke the limit at SS on
+# both pins (384 ps against 320). Clock nets are left to the tree, and a
+# violator on a net without the ECO's loads is only reported; sign-off's
+# electrical and clock checks judge both.
+set ::eco_slew_buffer BUFx4_ASAP7_75t_R
+set ::slew_left {}
+
+proc slew_violators {mode scene} {
+  set_mode $mode
+  with_output_to_variable report { report_check_types -max_slew -violators -scenes $scene }
+  set_mode func
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+      error "slew report line not understood: $line"
+    }
+    if {$pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# the ECO's loads on a net, as pins of the timer
+proc eco_loads {net} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [[block] findInst [get_full_name [get_cells -of_objects $load]]]
+    if {$inst ne "NULL" && ($inst in $::added || $inst in $::changed)} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# nets over a slew limit that carry loads of the ECO
+proc slew_nets {} {
+  set nets {}
+  foreach {mode scene} {func slow shift shift_slow} {
+    foreach name [slew_violators $mode $scene] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        error "slew violator $name is neither a pin nor a port"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set db_net [[block] findNet [get_full_name $net]]
+      if {$db_net eq "NULL" || $db_net in $nets} continue
+      set clocked 0
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property $load lib_pin_name] eq "CLK"} {
+          set clocked 1
+        }
+      }
+      if {$clocked || ![llength [eco_loads $net]]} {
+        if {$name ni $::slew_left} {
+          lappend ::slew_left $name
+          eco_note "slew $mode: $name on net [$db_net getName], [expr {$clocked ? {a clock net} : {no load of the ECO on it}}], left"
+        }
+        continue
+      }
+      lappend nets $db_net
+      eco_note "slew $mode: $name on net [$db_net getName] over its limit at $scene"
+    }
+  }
+  return $nets
+}
+
+proc split_slew {nets} {
+  set added 0
+  foreach db_net $nets {
+    set net [get_nets [$db_net getName]]
+    set loads [eco_loads $net]
+    set load_pin [lindex $loads 0]
+    set load_inst [[block] findInst [get_full_name [get_cells -of_objects $load_pin]]]
+    set load_iterm [$load_inst findITerm [get_property $load_pin lib_pin_name]]
+    lassign [[[net_driver $db_net] getInst] getLocation] x y
+    insert_buffer -buffer_cell $::eco_slew_buffer -load_pins $loads \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name slew -net_name slew_net
+    set buffer [[net_driver [$load_iterm getNet]] getInst]
+    lappend ::changed $buffer
+    incr added
+    eco_note [format "slew: %d load(s) of the ECO on net %s behind buffer %s" [llength $loads] \
+      [$db_net getName] [$buffer getName]]
+  }
+  return $added
+}
+
 set hold_buffers 0
 set hold_nets 0
+set slew_buffers 0
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set pins [eco_pins]
   set short [short_eco_ends $pins $eco_path_hold_margin]
-  eco_note [format "ECO paths, round %d: %d pins, %d ends under %.1f ps" $round [llength $pins] \
-    [llength $short] $eco_path_hold_margin]
-  if {![llength $short]} break
+  set over [slew_nets]
+  eco_note [format "ECO paths, round %d: %d pins, %d ends under %.1f ps, %d nets over a slew limit" $round \
+    [llength $pins] [llength $short] $eco_path_hold_margin [llength $over]]
+  if {![llength $short] && ![llength $over]} break
 
   remove_fillers
   global_route -start_incremental
   set first [llength $::changed]
+  incr slew_buffers [split_slew $over]
   set added [pad_hold func fast $eco_path_hold_margin [list -through $pins]]
   incr added [pad_hold shift shift_fast $eco_path_hold_margin [list -through $pins]]
   set buffers [lrange $::changed $first end]
@@ -120,6 +220,10 @@ set short [short_eco_ends [eco_pins] $eco_path_hold_margin]
 foreach end $short {
   eco_note [format "still short: %s %s %.1f ps" {*}$end]
 }
-eco_note [format "ECO paths: hold buffers added %d, nets rerouted %d, %d ends under %.1f ps" \
-  $hold_buffers $hold_nets [llength $short] $eco_path_hold_margin]
+set over [slew_nets]
+foreach net $over {
+  eco_note "still over a slew limit: [$net getName]"
+}
+eco_note [format "ECO paths: hold buffers added %d, slew buffers added %d, nets rerouted %d, %d ends under %.1f ps, %d nets over a slew limit" \
+  $hold_buffers $slew_buffers $hold_nets [llength $short] $eco_path_hold_margin [llength $over]]
 close $::eco_report
