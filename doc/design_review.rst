@@ -14,7 +14,8 @@ R7-1 to R7-13, and a read of the second launched chunk R8-1 to R8-8. The
 cull behind the eye of release 1.3 and its ECO plan were read for DR-22 to
 DR-25 and, with the requirements and the plan alone, for R9-4 to R9-9; R9-1
 to R9-3 are the release 1.2 points that the ECO must allow for. A read of
-the first ECO'd state added R10-1 to R10-5. Each finding below has a failing
+the first ECO'd state added R10-1 to R10-5, and a read of its last state,
+before the release run, R11-1 and R11-2. Each finding below has a failing
 case, the fix that the specification now carries, and the test or run
 that covers it. Bench runs are named as in :doc:`testbench`.
 
@@ -809,6 +810,29 @@ Findings
        keep-out and prints that distance.
      - ``make eco-check-floorplan`` on every grade (``runs/022_eco_hold``,
        ``runs/023_release``).
+   * - R11-1
+     - The four-lane ECO'd grade had never had a whole sign-off: no DRC,
+       LVS, equivalence or views check of its layout at any commit, since
+       the record runs of 34a068f stopped before it.
+     - high
+     - Its record run came first, and failed electrical: a cull flop
+       stitched 108 um of wire from an HB1xp67 of the base that also drives
+       an INVx11 broke the slew limit at SS on both pins (384 ps against
+       320). The ECO's last step now puts the ECO's loads on any net over a
+       slew limit behind a buffer beside its driver; the two- and
+       three-lane ECO'd layouts are unchanged byte for byte.
+     - The record runs, the failing one kept, and the release run
+       (``runs/024_release``).
+   * - R11-2
+     - The release steps did not say that a new configuration needs its
+       record row before ``--release`` can pass; the release run of 34a068f
+       failed on that alone.
+     - medium
+     - The plan's release procedure (:doc:`plan`, Release procedure) and the
+       README now put the record runs, one configuration at a time, and the
+       commit of their rows ahead of the clean release run.
+     - The record rows of 011ed41 and the release run of that commit
+       (``runs/024_release``).
 
 Smaller points
 --------------

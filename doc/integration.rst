@@ -537,5 +537,9 @@ but one then holds 600 flops. The ECO'd grades' hand-off views come from
 ``make eco-views``. The new flops and the spare flops hang on clock leaves
 that drive no clock gate, and a spare flop only where such a leaf lies within
 32.4 um, so the core_clk insertion and skew stay as in release 1.2 (291.6,
-301.1 and 302.5 ps at SS). Release 1.3 has not yet passed the release bars,
-so its views are not yet released; release 1.2's views stand until then.
+301.1 and 302.5 ps at SS). Release 1.3 is commit 011ed41: its two- and
+three-lane ECO'd grades passed the release bars, and the four-lane grade
+fails them on its throughput goal alone, as in release 1.2. At four lanes
+one cull flop takes its SI through a BUFx4, since its chain's SI net is
+driven by a small buffer of the base; that net is internal and changes no
+port timing.

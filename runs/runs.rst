@@ -482,3 +482,36 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - not run
      - :doc:`023_release`
+   * - eco1-record
+     - ce07634, three ECO'd grades, clean clone, one at a time at 8 threads
+     - whole sign-off with --record: PASS / PASS / FAIL on electrical (a cull flop's SI slew, 384 ps against 320) and OPEN on the four-lane goal
+     - 72,365 / 81,813 / 87,577 placed
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.0 / +57.9 (sign-off, func SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 (sign-off, FF, both modes)
+     - not read
+     - 0
+     - :doc:`024_release`
+   * - eco1-slew
+     - 585966b, the ECO's loads on a net over a slew limit behind a buffer
+     - ECO again on the same build; four-lane record run: OPEN on the goal alone (28 passed); two and three lanes unchanged byte for byte
+     - 87,578 placed (four lanes)
+     - 53,392 (die)
+     - +57.9 (sign-off, func SS)
+     - 0
+     - +10.9 (sign-off, FF, both modes)
+     - not read
+     - 0
+     - :doc:`024_release`
+   * - release-1.3
+     - 011ed41, three ECO'd grades, clean clone, HOME empty
+     - make signoff with --release: PASS / PASS / FAIL on the four-lane goal alone; every project check passes
+     - 72,365 / 81,813 / 87,578 placed
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +46.0 / +57.9 (sign-off, func SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 (sign-off, FF, both modes)
+     - not read
+     - 0
+     - :doc:`024_release`
