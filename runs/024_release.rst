@@ -43,7 +43,8 @@ in ``signoff/pending``, and electrical failed::
 
 The three pins are one net, net1470: a HB1xp67 repair buffer of the base at
 (111.0, 107.9) um drives an INVx11 beside it and, since the ECO, the SI pin of
-the cull's last reciprocal tag flop at (166.0, 161.1) um, 108 um of wire.
+the cull's last reciprocal tag flop at (166.0, 161.1) um: 77 um apart, and
+108 um of routed wire.
 At four lanes the core chains had 32 free places for 17 cull flops and the
 spares, so the later cull flops joined chains far from them (stage 8 added
 139.4 um of shift wire), and this one took the SI net of a flop whose
