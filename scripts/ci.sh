@@ -10,6 +10,25 @@ mkdir -p "$logs"
 begin=$SECONDS
 grades=(wimberley_drr wimberley_drr_lanes3 wimberley_drr_lanes4)
 
+# disk space
+# A whole run writes about 13.2 GB into build/, most of it late. With less
+# free space the last steps can fail with messages that don't name the disk,
+# so CI stops here instead.
+need_mb=${CI_DISK_MB:-15000}
+free_mb() {
+  df -Pm "$logs" | awk 'NR == 2 && $4 ~ /^[0-9]+$/ {print $4}'
+}
+space=$(free_mb)
+if [[ -z $space ]]; then
+  echo "CI can't read the free space of $logs"
+  exit 1
+fi
+echo "build/ has $space MB free, of the $need_mb MB that CI needs"
+if ((space < need_mb)); then
+  echo "too little free space for CI"
+  exit 1
+fi
+
 # A step passes only when its command exits 0. Its log, and its exit status,
 # time, start, threads and command, stay in build/ci.
 run() {
@@ -220,5 +239,5 @@ echo
 if ((${#failed[@]})); then
   echo "failed: ${failed[*]}"
 fi
-echo "$passed passed, ${#failed[@]} failed in $((SECONDS - begin)) s"
+echo "$passed passed, ${#failed[@]} failed in $((SECONDS - begin)) s, $(free_mb) MB left free"
 ((${#failed[@]} == 0))
