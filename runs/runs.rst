@@ -515,3 +515,14 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`024_release`
+   * - ci-disk
+     - fbd0b93, CI with about 12 GB free on the disk
+     - CI: 58 of 63 passed, the last five failed; the same commit with 80 GB free: 63 of 63 in 1,385 s
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`025_ci_disk`
