@@ -50,3 +50,9 @@ Run with ``CI_DISK_MB`` above the free space, it fails at once::
 
 The fault builds are not removed after their runs, because the bench fault
 script is one of the frozen test files.
+
+CI of 6700660, the commit after the check, on a fresh clone with HOME empty,
+passed 63 steps of 63, and its ``build/`` again reached 13.2 GB::
+
+  build/ has 93332 MB free, of the 15000 MB that CI needs
+  63 passed, 0 failed in 1271 s, 80106 MB left free
