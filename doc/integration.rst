@@ -199,6 +199,9 @@ must make the neighbours keep.
   die has finished or discarded every such chunk.
 - Each die clears its copy of the state to zeros after that discard, and
   whenever the block's core reset is applied, before credits are announced.
+- Each die returns the token of every chunk that it holds whole while a later
+  chunk is still arriving. While the retire window is full the block holds
+  back the rest of that later chunk until the oldest chunk retires.
 
 Port timing
 -----------
@@ -424,9 +427,11 @@ Hold                      +27.2 ps   +16.5 ps   +5.9 ps
 The worst setup path runs from core_rst_n to loc_valid. The worst hold is at
 FF, from scan_in[12] into its chain's first flop. Neither scan_mode nor
 scan_en is timed, since both are constant in each mode. The tester changes
-scan_en only while scan_clk is low. Capture, with scan_mode at 1 and scan_en
-at 0, has no timing mode of its own in sign-off. The testbench runs chunks in
-that state (run ``clock_stop``), but no timing check covers it.
+scan_en only while scan_clk is low. In capture, with scan_mode at 1 and
+scan_en at 0, the block works as in functional operation, with scan_clk
+clocking both domains and the synchronized resets held inactive. Capture has
+no timing mode of its own in sign-off. The testbench runs chunks in that state
+(run ``clock_stop``), but no timing check covers it.
 
 Estimates
 ---------

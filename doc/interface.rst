@@ -41,6 +41,9 @@ scan_out           out  32      scan_clk     chain outputs
 =================  ===  ======  ===========  ==================================================
 
 A transfer takes place on a core_clk edge where valid and ready are both high.
+Once the block raises loc_valid it holds loc_valid and loc_data until the flit
+is taken. The front end may lower cmd_valid or change cmd_data before its flit
+is taken.
 A port never offers or accepts a transfer while its domain is in reset:
 cmd_ready and loc_valid are low whenever core_rst_n is low, and d2d_valid is low
 whenever d2d_rst_n or d2d_link_up is low. These outputs are gated by the reset
@@ -134,7 +137,9 @@ Output header
   ==========  ===================================================================
   [3:0]       1
   [4]         full: the deltas hold the whole state (all 256 rows, every word)
-  [5]         all: sent to every die by the near plane, a NaN or an infinity
+  [5]         all: the chunk's class, 1 for a chunk sent to every die by the
+              near plane, a NaN or an infinity. It stays 1 when a link that is
+              down sends such a chunk to the local die alone.
   [13:6]      seq, the chunk's sequence number modulo 256, counted from 0 at reset
   [22:14]     n_delta, 0 to 256
   [34:23]     D, from the chunk header
@@ -281,9 +286,10 @@ changes the words that its mask selects, in stream order. For each die the
 router keeps a copy of what that die last received, called its shadow, and a
 dirty flag per row. A state write that changes a word sets the row's flag for
 all four dies. When a chunk leaves for a die, the rows whose flag is set for
-that die are sent as deltas and their flags cleared. A die's shadow is invalid
-after a link reset (remote dies only). The next chunk for that die then sends
-all 256 rows with a full header, and the shadow is valid again.
+that die are sent as deltas and their flags cleared. A remote die's shadow
+becomes invalid when the link drops, as Resets gives below. The next chunk for
+that die then sends all 256 rows with a full header, and the shadow is valid
+again.
 
 Several requests can meet on one row of the state:
 
@@ -307,9 +313,17 @@ Each chunk has a sequence number and a slot in a retire window of 32. A chunk
 header is accepted only while its sequence number is less than 32 past the
 oldest chunk not yet retired, so cmd_ready can be low because the window is
 full. An output header issues to a die only while its sequence number is within
-the same window.
+the same window. While the window is full, cmd_ready is low ahead of every
+header, whatever its type, and can also be low for the flit after a header and
+for the last flit of a packet. The dies can therefore hold the header and most
+of the body of the newest chunk until the oldest chunk retires, which is why
+each die must return its tokens as listed under the requirements on the
+neighbours.
 
-The local port sends one flit per cycle when loc_ready is high. Remote flits
+The local port sends at most one flit per cycle while loc_ready is high. Its
+queue is a single-port SRAM that serves the assembler's writes first, so while
+the assembler writes that queue the port sends only in the cycles between
+writes, one flit in two when it writes in every cycle. Remote flits
 need a credit for their die. Credits start at zero whenever d2d_link_up rises,
 and each set bit of d2d_credit adds one for that die. The adapter must hold at
 most 64 flits per die. Each remote flit uses one credit. In a cycle where more
@@ -332,7 +346,8 @@ A token arrives when the die is owed       The token is dropped. A d2d_token or 
 nothing, or on this die's own bit of       for this die's own number is dropped too.
 d2d_token or d2d_credit
 A token and a header for the same die in   The token is checked against the chunks issued
-one cycle                                  before that cycle.
+one cycle                                  before that cycle. A local header is issued in
+                                           the cycle in which loc_ready takes it.
 A credit arrives as the last credit is     Both take effect. The order is free.
 used
 Tokens or credits arrive while             They are ignored.
@@ -357,17 +372,24 @@ Core reset alone
   Every chunk in flight is dropped, sequence numbers restart at 0, the state,
   the shadows, the configuration and the window are cleared, and the d2d side
   drops every flit not yet sent and lowers d2d_link_up. The dies must reset
-  their state to zeros with the router (see the integration notes).
+  their state to zeros with the router (see the integration notes). The
+  shadows then hold zeros, as the dies do, so the next chunk for each die
+  carries plain deltas with full at 0.
 
 d2d reset alone
   d2d_link_up falls. Flits not yet sent to the adapter are lost, remote credits
   return to zero, and remote tokens are ignored until the link is up again.
   Every remote queue is emptied, together with the rest of any chunk being
   written to it. Every chunk counts as retired by the remote dies, including
-  chunks already queued or issued. The remote shadows become invalid. While
-  d2d_link_up is low, chunks are sent to the local die alone, and no chunk is
-  queued for a remote die. The first chunk for each remote die after the link
-  comes up carries a full header. Local traffic goes on throughout.
+  chunks already queued or issued. The remote shadows become invalid when
+  d2d_link_up falls after it has been high for more than one core_clk cycle
+  since the last core reset. After a shorter spell either kind of header may
+  follow. While d2d_link_up is low, chunks are sent to the local die alone,
+  and no chunk is queued for a remote die. A chunk whose header is taken after
+  d2d_link_up rises goes to every remote die of its mask, while one taken
+  before the rise may go to the local die alone. The first chunk for each
+  remote die after the link comes up carries a full header if its shadow is
+  invalid. Local traffic goes on throughout.
 
 Both resets
   As core reset.
@@ -387,3 +409,6 @@ These are stated again in the integration notes.
   router's core reset is applied, and before credits are announced.
 - The front end and the local die's receiver are reset whenever core_rst_n
   falls, and leave reset no earlier than the router.
+- Each die returns the token of every chunk that it holds whole while a later
+  chunk is still arriving, since a full window can hold back the rest of that
+  later chunk.
