@@ -413,6 +413,11 @@ FINAL_DEF := $(RESULTS)/6_final.def
 check-clock: $(FINAL_DEF)
 	CHECK_DEF=$(FINAL_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
 
+# the clock check on planted faults of the routed layout
+.PHONY: check-clock-faults
+check-clock-faults: $(FINAL_DEF)
+	tests/clock/run.sh $(FINAL_DEF) $(BUILD)/clock_faults
+
 PROJECT_CHECKS := check-floorplan check-clock check-views xcheck bench-inside bench-extra bench-early \
   'scan-shift SCAN_NETLIST=$(FINAL_NETLIST)' 'budgets BUDGET_DEF=$(FINAL_DEF) BUDGET_NETLIST=$(FINAL_NETLIST)'
 

@@ -501,7 +501,9 @@ its macro. After routing the branches are trimmed again on extracted
 parasitics, by their delay chains and the cells of their first and last
 buffers, so the register tree is never edited after it is built.
 Offsets are from the mean arrival at the flops outside the schedule. An offset made of buffer delay shrinks at the faster corners, so
-each corner has its own planned value and is held to it within 15 ps.
+each corner has its own planned value. Every macro and every member of a
+flop group is held to its planned value within 15 ps at each corner, and the
+member farthest from it gives the group's figure.
 
 =====================  ======  ======  ======  ========================================================
 Group                  SS      TT      FF      Reason

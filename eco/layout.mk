@@ -56,8 +56,8 @@ ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 ECO_CHAINS := $(ECO_RESULTS)/scan_chains.txt
 ECO_CONFIG := signoff/$(GRADE)-eco1.toml
 
-.PHONY: eco-check-views eco-check-floorplan eco-check-clock eco-scan-shift eco-budgets eco-picture \
-  eco-signoff-grade
+.PHONY: eco-check-views eco-check-floorplan eco-check-clock eco-check-clock-faults eco-scan-shift eco-budgets \
+  eco-picture eco-signoff-grade
 
 eco-views: $(ECO_STAMP)
 	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) VIEW_RESULTS=$(ECO_RESULTS) VIEW_LAYOUT=
@@ -73,6 +73,9 @@ eco-check-floorplan: $(ECO_STAMP)
 
 eco-check-clock: $(ECO_STAMP)
 	CHECK_DEF=$(ECO_DEF) $(ROUTER_BATCH) scripts/check_clock.tcl
+
+eco-check-clock-faults: $(ECO_STAMP)
+	tests/clock/run.sh $(ECO_DEF) $(BUILD)/clock_faults_eco1
 
 eco-scan-shift: $(ECO_STAMP)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) \
@@ -92,7 +95,7 @@ eco-picture: $(ECO_STAMP)
 
 # The checks beside the patched bench run in the copy; the sign-off run
 # above already holds its bench, coverage and mutants.
-ECO_PROJECT_CHECKS := eco-check-floorplan eco-check-clock eco-check-views \
+ECO_PROJECT_CHECKS := eco-check-floorplan eco-check-clock eco-check-clock-faults eco-check-views \
   $(foreach part,bench-inside bench-extra bench-early xcheck cull-case equivalence-synth,'eco-function-part ECO_PART=$(part)') \
   eco-scan-shift eco-budgets
 

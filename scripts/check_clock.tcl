@@ -244,6 +244,9 @@ foreach clock {core_clk d2d_clk} {
   }
 
   # flop groups of the schedule
+  # Every member is held to the group's planned offset, and the member
+  # farthest from it gives the group's figure. A group mean would hide one
+  # late flop among thirty.
   foreach {group label} {issue "issue loop" ports "port registers"} {
     set entries [dict get $members $group]
     if {![llength $entries]} {
@@ -252,12 +255,28 @@ foreach clock {core_clk d2d_clk} {
       }
       continue
     }
-    set offsets [lmap entry $entries { expr {[lindex $entry 1] - $register_mean} }]
-    set offset [mean $offsets]
-    puts [format "  %-16s planned %+6.1f  achieved %+6.1f ps (members %d, from %+.1f to %+.1f)" \
-      $label 0.0 $offset [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-    if {abs($offset) > $schedule_tolerance} {
-      fail [format "%s %s offset %+.1f ps, planned 0 within %.0f ps" $clock $label $offset $schedule_tolerance]
+    set planned 0.0
+    set worst_name ""
+    set worst_offset 0.0
+    set off_plan 0
+    set offsets {}
+    foreach entry $entries {
+      set offset [expr {[lindex $entry 1] - $register_mean}]
+      lappend offsets $offset
+      if {abs($offset - $planned) > $schedule_tolerance} {
+        incr off_plan
+      }
+      if {$worst_name eq "" || abs($offset - $planned) > abs($worst_offset - $planned)} {
+        set worst_name [lindex $entry 0]
+        set worst_offset $offset
+      }
+    }
+    puts [format "  %-16s planned %+6.1f  achieved %+6.1f ps at %s (members %d, from %+.1f to %+.1f, mean %+.1f)" \
+      $label $planned $worst_offset $worst_name [llength $offsets] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [mean $offsets]]
+    if {$off_plan} {
+      fail [format "%s %s member %s offset %+.1f ps, planned %+.1f within %.0f ps (%d of %d members off plan)" \
+        $clock $label $worst_name $worst_offset $planned $schedule_tolerance $off_plan [llength $offsets]]
     }
   }
 

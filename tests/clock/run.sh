@@ -21,7 +21,8 @@ if [ $? -ne 0 ]; then
   status=1
 fi
 
-for fault in macro_on_root:'u_outq1 offset' macro_unclocked:'u_outq1: no clock arrival'; do
+for fault in macro_on_root:'u_outq1 offset' macro_unclocked:'u_outq1: no clock arrival' \
+    issue_member_late:'core_clk issue loop member'; do
   name=${fault%%:*}
   expected=${fault#*:}
   GOOD_DEF=$good_def BAD_DEF=$work/$name.def FAULT=$name \
