@@ -350,8 +350,9 @@ one cycle                                  before that cycle. A local header is 
                                            the cycle in which loc_ready takes it.
 A credit arrives as the last credit is     Both take effect. The order is free.
 used
-Tokens or credits arrive while             They are ignored.
-d2d_link_up is low
+Tokens or credits arrive while             They are ignored. A bit sampled at the
+d2d_link_up is low                         d2d_clk edge where d2d_link_up rises arrived
+                                           while it was low, so it is ignored too.
 =========================================  ===================================================
 
 Resets

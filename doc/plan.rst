@@ -900,6 +900,39 @@ What an integrator sees
   Nothing changes at the ports. Fewer chunks are of the all class, so fewer
   flits cross the links for the same stream.
 
+Credits at the link's rise, by ECO (release 1.4)
+------------------------------------------------
+
+A credit or token bit that is on the adapter's pins at the d2d_clk edge
+where d2d_link_up rises arrived while the link was down, and must be
+ignored. Release 1.3 counted it, because the port registers of d2d_credit
+and d2d_token load in every cycle outside reset and the counters take them
+one edge later, when the link state is already high. Release 1.4 loads each
+port register with its bit ANDed with the link-state register, which is the
+value of d2d_link_up at the sampling edge. The change is a second patch,
+``eco/credit.patch``, applied after the cull's to the same copy, and the ECO
+of each grade carries both. It adds no flop.
+
+Cells added, removed and moved
+  The eight port registers change their D input. In the base each D comes
+  from an AND with the reset and two or three hold buffers behind the input
+  buffer, since the adapter's inputs have a minimum delay of 0 against a
+  clock that arrives about 260 ps late. The new D function shares no net
+  with that chain after the input buffer, so the ECO takes the input
+  buffer's output, adds the new gates and removes the AND and its hold
+  buffers, 24 to 28 cells, and the ECO's hold step buffers the new ends
+  again. With the cull's one or two removed gates that is at most about 32,
+  so the goal for removed cells is 40. The other goals stay: at most 1,300
+  cells added, none moved and 1,200 nets rerouted.
+
+Frozen keeps
+  The removed cells join the exceptions of the placement keep, by name, for
+  each grade. No new sink joins the clock tree.
+
+What an integrator sees
+  A link that rises with a credit or token line high no longer takes one
+  more flit than the adapter announced.
+
 Budgets measured by the project
 -------------------------------
 

@@ -1,12 +1,18 @@
-Cull ECO of release 1.3
-=======================
+ECO of release 1.4
+==================
 
 Release 1.2 stays frozen in the project's own files: its RTL, testbench,
 cases, constraints and layout scripts are those of the release, so make
-rebuilds its layouts. Release 1.3 culls a chunk whose box lies wholly behind
-the eye (the class table in the interface specification, "Bounds transform").
-Every file that the cull changes is carried by one patch, ``cull.patch``,
-which make applies to a copy of the project:
+rebuilds its layouts. Release 1.4 makes two changes to it by one ECO on each
+grade's routed base. Each change is one patch, which make applies to a copy
+of the project in this order:
+
+- ``cull.patch`` (release 1.3) culls a chunk whose box lies wholly behind the
+  eye (the class table in the interface specification, "Bounds transform")
+- ``credit.patch`` (release 1.4) ignores a credit or token bit sampled at the
+  d2d_clk edge where d2d_link_up rises ("Issue, credits and retire order")
+
+``cull.patch`` holds:
 
 - ``rtl/screen_project.sv``: the cull test at the w beat, carried to the
   output register, which clears pj_all and pj_visible of a culled chunk
@@ -21,27 +27,38 @@ which make applies to a copy of the project:
   says what it holds)
 - the documents of the model and the cases
 
-``cull.patch`` is generated. Its lines are never edited by hand: change a
+``credit.patch`` holds:
+
+- ``rtl/d2d_link.sv``: the port registers of d2d_credit and d2d_token load
+  each bit ANDed with the link-state register
+- ``tests/credit``: the credit case, a bench of its own that holds the credit
+  and token lines high while the link is down and counts the flits after
+  each rise (its own README says what it holds)
+- ``tests/cull/run.sh``: the cull case's fault mode takes only the cull's
+  faults
+
+Both patches are generated. Their lines are never edited by hand: change a
 patched tree and write the patch again from it::
 
     make eco-source
     cp -r build/eco1/src TREE            # or keep a tree of your own
     (edit TREE, run python3 model/make_cases.py there)
-    eco/make_patch.sh TREE               # rewrites eco/cull.patch
+    eco/make_patch.sh TREE eco/cull.patch     # or eco/credit.patch
 
 ``make_patch.sh`` compares every committed file (``git ls-files``, or the
 tree outside ``build/`` without git) and every file of the tree outside its
-``build/`` with the project's copy, and writes one git-style diff per changed
-file, so that a new file keeps its mode. ``eco/`` itself is left out. Binary
+``build/`` with the project's copy, with the earlier patches applied for
+``credit.patch``, and writes one git-style diff per changed file, so that a
+new file keeps its mode. ``eco/`` itself is left out. Binary
 and empty files stop it, since the patch cannot carry them.
 
 Make targets
 ------------
 
 ``make eco-source``
-    copies the committed files to ``build/eco1/src`` and applies the patch
-    with ``patch -p1`` (a patch that does not apply stops make, with patch's
-    own lines). The copy is made again only when a committed file changes,
+    copies the committed files to ``build/eco1/src`` and applies both
+    patches in order with ``patch -p1`` (a patch that does not apply stops
+    make, with patch's own lines). The copy is made again only when a committed file changes,
     by content, and its ``build/``, a plain folder, is kept. Then it writes
     ``build/eco1/designs/GRADE.json`` for each grade: the copy's design
     description with every path under ``build/eco1/src`` and
@@ -63,7 +80,8 @@ Make targets
       build/GRADE/signoff/eco1_function``
     - inside the copy, the checks beside the bench: ``bench-inside``,
       ``bench-extra``, ``bench-early`` and ``xcheck``
-    - the cull case, ``tests/cull/run.sh`` inside the copy
+    - the cull case and the credit case, ``tests/cull/run.sh`` and
+      ``tests/credit/run.sh`` inside the copy, each also in its fault mode
     - ``equivalence-synth`` inside the copy: the synthesized patched
       netlist proved equal to the patched RTL
 
@@ -73,12 +91,16 @@ Faults
 ------
 
 ``faults/`` holds faults of the patched RTL, each a patch for ``patch -p1`` on
-the patched copy that changes ``rtl/screen_project.sv`` alone. The patches
-stay outside ``cull.patch``, and the copy gets them with the project's other
-files. The fault mode of the cull case, ``tests/cull/run.sh DESIGN WORK
-faults`` inside the copy, applies each to a copy of the RTL and fails unless
-the case or one of the testbench's runs catches it. The case's README lists
-the faults and what caught each.
+the patched copy. The patches stay outside ``cull.patch`` and
+``credit.patch``, and the copy gets them with the project's other files. The
+``cull_*`` faults change ``rtl/screen_project.sv`` alone. The fault mode of
+the cull case, ``tests/cull/run.sh DESIGN WORK faults`` inside the copy,
+applies each to a copy of the RTL and fails unless the case or one of the
+testbench's runs catches it. The case's README lists the faults and what
+caught each. ``credit_unqualified.patch`` takes the credit mend out of
+``rtl/d2d_link.sv`` again, and the fault mode of the credit case
+(``make eco-function-part ECO_PART=credit-faults``) fails unless every run of
+the case catches it.
 
 Frozen sources
 --------------

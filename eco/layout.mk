@@ -1,4 +1,4 @@
-# ECO of release 1.3 on a grade's routed base
+# ECO on a grade's routed base
 # The base is the release 1.2 layout, rebuilt from the frozen files. Its
 # routed DEF must equal the release 1.2 record's (eco/base.sha256) before
 # any ECO step runs on it. The ECO runs as the final step of a flow variant
@@ -96,7 +96,7 @@ eco-picture: $(ECO_STAMP)
 # The checks beside the patched bench run in the copy; the sign-off run
 # above already holds its bench, coverage and mutants.
 ECO_PROJECT_CHECKS := eco-check-floorplan eco-check-clock eco-check-clock-faults eco-check-views \
-  $(foreach part,bench-inside bench-extra bench-early xcheck cull-case equivalence-synth,'eco-function-part ECO_PART=$(part)') \
+  $(foreach part,bench-inside bench-extra bench-early xcheck cull-case credit-case equivalence-synth,'eco-function-part ECO_PART=$(part)') \
   eco-scan-shift eco-budgets
 
 eco-signoff-grade: eco eco-views

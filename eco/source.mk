@@ -1,9 +1,10 @@
-# Release 1.3 ECO: the patched copy of the project and its function checks
+# ECO of release 1.4: the patched copy of the project and its function checks
 
 ECO_NAME := eco1
 ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/cull.patch
+# applied in this order
+ECO_PATCHES := eco/cull.patch eco/credit.patch
 ECO_DESIGN = $(ECO_DIR)/designs/$(GRADE).json
 ECO_CONFIG = signoff/$(GRADE)-$(ECO_NAME).toml
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) GRADE=$(GRADE) THREADS=$(THREADS)
@@ -23,10 +24,12 @@ $(ECO_DIR)/source.done: $(ECO_DIR)/source.hash
 	mkdir -p $(ECO_SRC).new
 	@echo "copying $(words $(ECO_FILES)) files to $(ECO_SRC)"
 	@tar -cf - $(ECO_FILES) | tar -xf - -C $(ECO_SRC).new
-	if ! patch -d $(ECO_SRC).new -p1 --dry-run --batch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1; then \
-	  cat $(ECO_DIR)/patch.log; echo "$(ECO_PATCH) does not apply to the project's files"; exit 1; \
-	fi
-	patch -d $(ECO_SRC).new -p1 --batch --no-backup-if-mismatch < $(ECO_PATCH) > $(ECO_DIR)/patch.log 2>&1
+	rm -f $(ECO_DIR)/patch.log
+	for patch_file in $(ECO_PATCHES); do \
+	  if ! patch -d $(ECO_SRC).new -p1 --batch --no-backup-if-mismatch < $$patch_file >> $(ECO_DIR)/patch.log 2>&1; then \
+	    cat $(ECO_DIR)/patch.log; echo "$$patch_file does not apply to the project's files"; exit 1; \
+	  fi; \
+	done
 	if [ -d $(ECO_SRC)/build ]; then mv $(ECO_SRC)/build $(ECO_SRC).new/build; else mkdir $(ECO_SRC).new/build; fi
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
@@ -49,7 +52,8 @@ eco-synth: eco-source
 # failure fails the target.
 ECO_FUNCTION_OUT = build/$(GRADE)/signoff/$(ECO_NAME)_function
 ECO_WORK = build/$(ECO_NAME)/work/$(GRADE)
-ECO_PARTS := function-sign-off bench-inside bench-extra bench-early xcheck cull-case cull-faults equivalence-synth
+ECO_PARTS := function-sign-off bench-inside bench-extra bench-early xcheck cull-case cull-faults credit-case credit-faults \
+  equivalence-synth
 
 eco-function: eco-synth
 	status=0; results=""; \
@@ -75,6 +79,10 @@ eco-function-part:
 	    cd $(ECO_SRC) && tests/cull/run.sh $(DESIGN) $(CURDIR)/$(ECO_WORK)/cull;; \
 	  cull-faults) \
 	    cd $(ECO_SRC) && THREADS=$(THREADS) tests/cull/run.sh $(DESIGN) $(CURDIR)/$(ECO_WORK)/cull faults;; \
+	  credit-case) \
+	    cd $(ECO_SRC) && THREADS=$(THREADS) tests/credit/run.sh $(DESIGN) $(CURDIR)/$(ECO_WORK)/credit;; \
+	  credit-faults) \
+	    cd $(ECO_SRC) && THREADS=$(THREADS) tests/credit/run.sh $(DESIGN) $(CURDIR)/$(ECO_WORK)/credit faults;; \
 	  *) \
 	    $(ECO_MAKE) $(ECO_PART);; \
 	esac

@@ -135,11 +135,11 @@ done
 after frozen-sources
 start frozen-source-faults 1 make --no-print-directory -o build/frozen/inputs.txt check-frozen-faults
 
-# Release 1.3's function checks run on the patched copy, each part a step of
+# The ECO's function checks run on the patched copy, each part a step of
 # its own, and stand in for the same checks of the frozen design. They may,
 # since frozen-sources holds the frozen design's RTL, constraints, layout
 # files, testbench and tests to eco/frozen.sha256, the files that release
-# 1.2 signed off, and the copy is those files with the patch applied. Each
+# 1.2 signed off, and the copy is those files with the patches applied. Each
 # part's own make call reads the copy and never makes it again.
 eco_part() {
   local grade=$1 name=$2 threads=$3 part=$4
@@ -194,14 +194,15 @@ for entry in "early-sign-off 4 early" "crossings 2 crossings" "floorplan-check-f
 done
 
 # The patched copy's netlist is synthesized inside the copy and proved equal
-# to its RTL. The cull case's planted faults, which build the bench again
-# for each RTL fault, run outside CI (make eco-function-part
-# ECO_PART=cull-faults).
+# to its RTL. The planted faults of the cull and credit cases, which build
+# the bench again for each RTL fault, run outside CI (make eco-function-part
+# ECO_PART=cull-faults or credit-faults).
 for grade in "${grades[@]}"; do
   eco_part "$grade" eco-four-state 1 xcheck
   eco_part "$grade" eco-bench-extra 2 bench-extra
   eco_part "$grade" eco-bench-early 2 bench-early
   eco_part "$grade" eco-cull-case 2 cull-case
+  eco_part "$grade" eco-credit-case 2 credit-case
   eco_part "$grade" eco-equivalence 4 equivalence-synth
 done
 wait
@@ -210,7 +211,7 @@ wait
 steps=(tools lock model-cover frozen-sources frozen-source-faults eco-source)
 for grade in "${grades[@]}"; do
   for name in eco-functional-sign-off eco-bench-probes bench-faults eco-four-state eco-bench-extra eco-bench-early \
-      eco-cull-case eco-equivalence synthesis placement placed-checks vt-share floorplan-checks floorplan-check-faults \
+      eco-cull-case eco-credit-case eco-equivalence synthesis placement placed-checks vt-share floorplan-checks floorplan-check-faults \
       scan-shift power-sources equivalence early-sign-off crossings; do
     steps+=("$grade.$name")
   done

@@ -1,5 +1,6 @@
-# Sign-off of the three-lane grade after the cull ECO of release 1.3: the
-# patched copy's RTL and netlist, and the base layout with the ECO applied
+# Sign-off of the three-lane grade after the ECO of release 1.4, the cull and the
+# credit mend: the patched copy's RTL and netlist, and the base layout with the
+# ECO applied
 # (make eco GRADE=wimberley_drr_lanes3)
 
 include = ["signoff/wimberley_drr_lanes3.limits.toml", "signoff/wimberley_drr_lanes3.sources.toml",
@@ -23,22 +24,29 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   # placement: the gates in front of pj_all and pj_visible that the new logic replaces
   "_092464_", "_081158_",
+  # placement: the AND with the reset and the hold and input buffers in front of the
+  # eight credit and token port registers, whose D the credit mend replaces
+  "_090815_", "_090816_", "_090817_", "_090818_", "_090819_", "_090820_", "_090821_", "_090822_",
+  "hold15846", "hold15847", "hold15850", "hold15851", "hold15852", "hold15853", "hold15863",
+  "hold15867", "hold15872", "hold19649", "hold19651", "hold19653", "hold19793", "hold19794",
+  "hold19795", "hold19796", "hold19797", "input300", "input301",
   # clock_tree: the cull's new flops, each a new sink on its clock's nearest leaf
   "u_project.chunk_cull*", "u_project.cull_so_far*", "u_project.u_edge.*tag*35*",
   "u_project.u_reciprocal.g_stage*tag_held*67*",
   # clock_tree: the spare flops, new sinks on the nearest core_clk leaf
   "spare*_flop",
 ]
-reason = "release 1.3 adds the cull behind the eye and spare cells by an ECO on the release 1.2 layout; the gates that the cull's logic replaces are removed, and its flops and the spare flops are new sinks of the clock tree"
+reason = "release 1.4 adds the cull behind the eye, the credit mend and spare cells by an ECO on the release 1.2 layout; the gates that the new logic replaces are removed, and the cull's flops and the spare flops are new sinks of the clock tree"
 
-# the ECO's own targets, from the plan's estimate (Cull behind the eye, ECO)
+# the ECO's own targets, from the plan's estimates (Cull behind the eye, and
+# Credits at the link's rise, by ECO)
 [[goal]]
 figure = "cells_added"
 max = 1300
 
 [[goal]]
 figure = "cells_removed"
-max = 10
+max = 40
 
 [[goal]]
 figure = "cells_moved"
