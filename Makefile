@@ -445,7 +445,7 @@ layouts:
 	for grade in $(GRADES); do tail -3 build/layout_$$grade.log; done; \
 	exit $$status
 
-# Release 1.3 signs off the ECO'd grades. The bases are the release 1.2
+# Release 1.4 signs off the ECO'd grades. The bases are the release 1.2
 # layouts, whose routed DEFs each ECO checks against release 1.2's hashes;
 # signoff-base signs off the bases themselves.
 signoff: layouts
@@ -500,5 +500,5 @@ throughput:
 	mkdir -p build/throughput
 	tests/throughput/run.sh build/throughput | tee build/throughput/summary.txt
 
-# release 1.3: the patched copy and the ECO on each grade's routed base
+# release 1.4: the patched copy and the ECO on each grade's routed base
 include eco/layout.mk

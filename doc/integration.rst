@@ -252,8 +252,8 @@ guarantees.
      - in
      - d2d_clk
      - 440 / 0 ps
-     - one register per bit
-     - +125.6 / +9.7 ps
+     - one register per bit, behind an AND with the link state
+     - +135.1 / +16.1 ps
    * - d2d_link_up, d2d_valid, d2d_dest, d2d_data
      - out
      - d2d_clk
@@ -548,3 +548,22 @@ fails them on its throughput goal alone, as in release 1.2. At four lanes
 one cull flop takes its SI through a BUFx4, since its chain's SI net is
 driven by a small buffer of the base; that net is internal and changes no
 port timing.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's cull and adds the credit mend (see
+:doc:`interface`, Issue, credits and retire order): a credit or token bit on
+the adapter's pins at the d2d_clk edge where d2d_link_up rises is ignored,
+since it arrived while the link was down. An adapter that holds its credit
+lines high while the link is down, against the rule above that it announces
+credits only after the rise, no longer gets one flit more than it announced.
+Both changes are made by one ECO on each grade's release 1.2 layout, so the
+pins, their order and layers, the outline, the clocks and modes stay as in
+release 1.2. The port registers of d2d_credit and d2d_token now take their
+pins through an AND with the link state, with new hold buffers, so those
+inputs' timing arcs in the Liberty views change. Their row under Port
+timing gives the two-lane grade's slacks from the record run of release 1.4
+(sign-off's timing of the ECO'd layout), where release 1.0 had +125.6 /
++9.7 ps. The hand-off views come from ``make eco-views``.
+

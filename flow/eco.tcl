@@ -1,5 +1,6 @@
-# Functional ECO of release 1.3 on a grade's routed base: the cull behind the
-# eye, spare cells, incremental routing and the repair of what they break.
+# Functional ECO on a grade's routed base: the patched copy's new logic (the
+# cull behind the eye and the credit mend), spare cells, incremental routing
+# and the repair of what they break.
 # The grade (GRADE) is the only input; every path follows from it.
 
 source [file join $::env(DESIGN_FLOW_DIR) setup.tcl]

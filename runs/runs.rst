@@ -526,3 +526,25 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - not read
      - :doc:`025_ci_disk`
+   * - clock-members
+     - 999f5e6, the clock check on the rebuilt bases and on a planted late issue-loop flop
+     - the bases pass the member check at SS, TT and FF; the planted flop (+54.3 ps) fails it, and the mean-only check passed it
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`026_credit_clock`
+   * - record-1.4
+     - d6be8a3, the three ECO'd grades with the credit mend, --record
+     - PASS / PASS / OPEN on the four-lane goal alone
+     - 72,354 / 81,827 / 87,579 placed
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +45.9 / +57.2 (sign-off, func SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 (sign-off, FF, both modes)
+     - not read
+     - 0
+     - :doc:`026_credit_clock`
