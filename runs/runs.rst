@@ -548,3 +548,14 @@ unless a column says otherwise. Cells are standard cells plus the ten macros.
      - not read
      - 0
      - :doc:`026_credit_clock`
+   * - release-1.4
+     - eaf7931, three ECO'd grades, clean clone, HOME empty
+     - make signoff with --release: PASS / PASS / FAIL on the four-lane goal alone; every project check passes
+     - 72,354 / 81,827 / 87,579 placed
+     - 49,348 / 51,666 / 53,392 (die)
+     - +90.2 / +45.9 / +57.2 (sign-off, func SS)
+     - 0
+     - +10.5 / +10.6 / +10.9 (sign-off, FF, both modes)
+     - not read
+     - 0
+     - :doc:`027_release`
