@@ -94,7 +94,8 @@ Findings
      - high
      - Link reset policy of :doc:`interface`: remote window bits cleared,
        remote queues emptied, remote shadows invalid so the full state
-       precedes the next chunk, and the adapter discards partial chunks.
+       precedes the next chunk (after a link spell of more than one core_clk
+       cycle, as Resets gives), and the adapter discards partial chunks.
      - Bench run ``d2d_reset`` with d2d_rst_n in each cycle of one chunk's
        transfer; the link message model.
    * - DR-8
@@ -159,7 +160,8 @@ Findings
      - high
      - Remote queues are emptied completely, with the rest of any chunk being
        written, every remote mask bit is cleared, and the next chunk for the
-       die carries the full state.
+       die carries the full state if its shadow became invalid
+       (:doc:`interface`, Resets).
      - The link message model with the rule removed; bench run
        ``d2d_reset`` (full header after each link reset, and cmd stops exactly
        32 chunks past a die that keeps its tokens).

@@ -169,10 +169,13 @@ A reset of one domain alone does the following.
      - d2d_link_up falls. Flits not yet sent are lost, remote credits return to
        zero and remote tokens are ignored until the link is up again. Every
        remote queue is emptied with the rest of any chunk being written to it,
-       and every chunk counts as retired by the remote dies. The remote shadows
-       become invalid, so the first chunk for each remote die after the link
-       comes up carries the full state. While the link is down, chunks go to
-       the local die alone, and local traffic goes on throughout.
+       and every chunk counts as retired by the remote dies. If d2d_link_up
+       had been high for more than one core_clk cycle since the last core
+       reset, the remote shadows become invalid and the first chunk for each
+       remote die after the link comes up carries the full state; after a
+       shorter spell either kind of header may follow (:doc:`interface`,
+       Resets). While the link is down, chunks go to the local die alone, and
+       local traffic goes on throughout.
      - The adapter discards what it holds. The remote dies finish or discard
        every chunk from before the fall and send no token for it.
    * - Both

@@ -320,15 +320,19 @@ of the body of the newest chunk until the oldest chunk retires, which is why
 each die must return its tokens as listed under the requirements on the
 neighbours.
 
-The local port sends at most one flit per cycle while loc_ready is high. Its
-queue is a single-port SRAM that serves the assembler's writes first, so while
-the assembler writes that queue the port sends only in the cycles between
-writes, one flit in two when it writes in every cycle. Remote flits
-need a credit for their die. Credits start at zero whenever d2d_link_up rises,
-and each set bit of d2d_credit adds one for that die. The adapter must hold at
-most 64 flits per die. Each remote flit uses one credit. In a cycle where more
-than one remote queue can send, the queue after the last one served is picked
-(round robin over queues 1, 2, 3).
+The local port sends at most one flit per cycle. Its queue is a single-port
+SRAM in which the assembler's writes come first. While the assembler writes the
+queue in every cycle, which lasts at most 64 cycles, the port sends nothing,
+and while the assembler refills a full queue the port sends one flit in two.
+When the assembler is not writing the queue, the port sends one flit per cycle
+while loc_ready is high, except that up to two of the first four cycles after
+the writes stop or loc_ready rises may be idle.
+
+Remote flits need a credit for their die. Credits start at zero whenever
+d2d_link_up rises, and each set bit of d2d_credit adds one for that die. The
+adapter must hold at most 64 flits per die. Each remote flit uses one credit.
+In a cycle where more than one remote queue can send, the queue after the last
+one served is picked (round robin over queues 1, 2, 3).
 
 Each die retires its chunks in the order it received them and returns one
 token per chunk: loc_token for the local die, d2d_token by die number for the

@@ -50,7 +50,8 @@ stream, the bench also checks each chunk from the stimulus alone:
   die holds, and each row's words equal to the state after that chunk's own
   writes, so that the die's copy equals the state after every chunk;
 - a full header with all 256 rows for the first chunk of each remote die after
-  a link reset, and never otherwise;
+  a link reset, and never otherwise; the bench asks for it even when the link
+  fell after one core_clk cycle up, where the interface allows either header;
 - the draw flits unchanged, and none before it was accepted on cmd.
 
 A stream that the bench draws holds no configuration packet, so the zero
